@@ -401,7 +401,7 @@ Each tile keeps four sticky flags, reported in ``ERRORS``. A flag is set by the 
      - a ``first`` cashflow whose tag is already open
      - the open bond restarts from this cashflow, without a result for the earlier part
 
-A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen.
+A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. When every slot is open it is dropped with flag 0 like any other opening cashflow. A ``first`` cashflow whose tag is open takes the reopened case even when every slot is open, since it reuses its own slot. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen.
 
 Concurrent requests
 -------------------

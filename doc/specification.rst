@@ -1,0 +1,250 @@
+Manitoulin-BSE specification
+============================
+
+Manitoulin-BSE is one bond scenario engine of the fixed-income risk accelerator. A host loads a book of cashflows, a table of key-rate scenarios, a base curve and the base PV of every bond. The engine then prices every bond under every scenario of a run and returns the P&L of each bond against the base curve, followed by the portfolio total of the scenario. The accelerator holds 16 engines.
+
+The engine is built in ASAP7 at a core clock of 1.125 GHz (889 ps) at the slow corner (SS, 0.63 V, 100 C), with hold also closed at the fast corner. It contains one curve partition, four tile partitions hardened from one tile database, and a top level with the AHB-Lite register slave, the load and result streams and the stations between partitions. What is seen at the ports and registers is defined in the interface document, which this specification does not repeat.
+
+Data flow
+---------
+
+For each scenario the curve partition reads the eight key-rate shifts once, then the 64 base nodes one per cycle. It shifts each node's log discount factor by the key-rate move interpolated at the node time, forms the step to the next node, and broadcasts the 64 node pairs to every tile, followed by a commit word. Each tile holds 1,024 cashflows in four banks and streams them through one pipe, one cashflow a cycle. The pipe interpolates the log discount factor inside the node interval, evaluates the exponential, scales by the amount and accumulates per bond. At the last cashflow of a bond the tile returns its PV. The curve partition subtracts the base PV of the bond, adds the P&L into the scenario's portfolio sum and sends the bond result on the result stream. When all four tiles have ended the scenario, the total follows.
+
+Four tiles at one cashflow a cycle give four cashflows a cycle, so a book of 4,096 cashflows revalues one scenario every 1,024 cycles in steady state. The curve for scenario s+1 is broadcast into the other bank of every tile's curve table while the tiles run scenario s, so consecutive scenarios follow with no gap.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - ``bse_top``
+     - AHB-Lite slave
+     - register map on ``fab_clk``, error responses, wait states
+   * -
+     - command crossing
+     - four-phase request and acknowledge to the core domain, status synchronizers, snapshot of the scenario count
+   * -
+     - reset synchronizers
+     - three stages in each domain, bypassed by ``test_mode``
+   * -
+     - load station
+     - two-entry skid buffer on the 256-bit load stream at the west edge
+   * -
+     - result stations
+     - two two-entry skid buffers along the north channel to the east edge
+   * -
+     - return stations
+     - one register stage and a credit register on each tile's return path
+   * - ``bse_curve``
+     - sequencer
+     - runs scenarios ``first`` to ``first + count - 1`` and tracks which curve table bank is free
+   * -
+     - node pipe
+     - scenario word, base node reads, key-rate interpolation, shift and step, broadcast
+   * -
+     - load unit
+     - writes the scenario table, base curve and base PV, forwards cashflows to the tiles
+   * -
+     - result unit
+     - return buffers and credits, round-robin merge, base PV read, subtract, portfolio sums, output skid buffer
+   * - ``bse_tile``
+     - broadcast receiver
+     - port registers, curve table writes, bank writes, commit queue, configuration
+   * -
+     - issue
+     - cashflow counter, bank select, throttle on result FIFO space
+   * -
+     - pipe
+     - interpolation, exponential, scale, one-cycle accumulate with ``SLOTS`` slots
+   * -
+     - result FIFO and return sender
+     - messages and end markers, two beats each, credit counter
+
+Memories
+--------
+
+All 23 macros are the platform's fakeram views, each behind one wrapper module per type. For IR analysis every instance counts as active (2.5 mW per 64-bit macro, 4 mW for the 256x128).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Per instance
+     - Total
+   * - scenario table
+     - ``fakeram_256x128``
+     - ``bse_ram_256x128``
+     - 1 in the curve
+     - 1
+   * - base curve (words 0 to 63 used)
+     - ``fakeram7_128x64``
+     - ``bse_ram_128x64``
+     - 1 in the curve
+     - 1
+   * - base PV
+     - ``fakeram_256x64``
+     - ``bse_ram_256x64``
+     - 1 in the curve
+     - 1
+   * - cashflow banks
+     - ``fakeram_256x64``
+     - ``bse_ram_256x64``
+     - 4 in each tile
+     - 16
+   * - curve table, two banks of 64 node pairs
+     - ``fakeregfile_128x64``
+     - ``bse_regfile_128x64``
+     - 1 in each tile
+     - 4
+
+The platform ships no usable simulation model of ``fakeram7_128x64`` and ``fakeregfile_128x64``, so the project keeps its own models of all four macro types in ``models/``. Every timing figure that involves a macro rests on the fakeram Liberty, which is an abstract typical-only view, and is an estimate.
+
+Tile pipe
+---------
+
+The tile has one pipe with no stall inside it. A cashflow enters at issue and its PV contribution reaches the accumulator a fixed number of cycles later. The issue stage throttles only when the result FIFO could overflow, counting the FIFO's occupancy and the closing cashflows (``last`` set) in flight. Backpressure on the result stream therefore never stalls the pipe.
+
+The accumulate stage holds only a slot select, a 48-bit add and the write-back of the slot. The tag lookup against all slots and the choice of a free slot are made one stage earlier, with a bypass for the cashflow that is in the accumulate stage. A bypass match on a slot that is closing counts as a miss, and that slot is offered as free, because the same tag can open again in the next cycle when a one-bond tile crosses a scenario boundary.
+
+A tile starts scenario s once it has issued every cashflow of s-1 and holds the commit of s. The last cashflow of a scenario carries an end flag down the pipe. When it has been accumulated, every slot still open is closed with the left-open flag, and the end marker of the scenario is queued behind the scenario's last result, in the same cycle if needed, so no bubble is spent.
+
+Exponential
+~~~~~~~~~~~
+
+The exponential is exact to the integer steps of the interface. It multiplies by log2(e) as a constant, splits the result into an integer part n and a 24-bit fraction, looks up 2^(k/64) for the top six fraction bits, and corrects for the remaining 18 bits with the quadratic 1 + u + u^2/2 of u = r ln 2 (a small squarer). One multiply by the table entry and a rounding shift by n follow. A linear correction alone would leave an error of about 2^-14, near the size of a 1 bp P&L on a one-year cashflow, so the quadratic term is needed. The cubic term that is left out is below 2^-21 over the table step, and the model test measures the whole error at 2.5 x 2^-23 for x at or below zero.
+
+Scaling
+~~~~~~~
+
+DF carries 23 fraction bits and the amount is a signed 32-bit integer. The contribution keeps 5 fraction bits (a right shift by 18), so its magnitude is below 2^37 and 1,024 of them fit the signed 48-bit accumulator. The book rule that a bond lies in one tile keeps every bond's sum to at most 1,024 contributions.
+
+Result FIFO depth
+~~~~~~~~~~~~~~~~~
+
+A return message takes two cycles on a tile's port, and the four tiles share a merge that takes one message a cycle. When all four tiles close bonds at once each gets a quarter of the merge, which is one close every four cycles. The throughput rule of the interface (at most floor(n/4) + 8 closes in any window of n consecutive cashflows of a tile) therefore bounds each tile's backlog at 8 messages above its fair share. The FIFO holds 16 messages, which covers that backlog, the closing cashflows in flight in the pipe, and the slack of the credit loop, so a book that keeps the rule is never throttled. A book that breaks it is throttled and still gives correct results.
+
+Curve partition
+---------------
+
+The node pipe reads the scenario word into registers once per scenario, then one base node word a cycle. For node i it interpolates the key-rate shift at the node time between keys k and k+1, shifts the base log discount factor, and forms the step D to node i+1 once node i+1 has been shifted. It broadcasts one pair a cycle, 64 cycles a scenario, followed by the commit word.
+
+The result unit keeps a buffer of four messages for each tile, which covers the credit loop through the top's return station at one message every two cycles from each tile. A round-robin merge takes one whole message a cycle. Results then pass the base PV read, the subtract and the sum stage. End markers travel down the same stages, so the total of scenario s is formed at the sum stage after its last update and is sent when the fourth end marker of s reaches that stage. At most two scenarios are open, and the bank of scenario s is rewritten with scenario s+2 only after the total of s has been sent, which also frees its sum register. This costs no throughput because the tiles run s+1 from the other bank meanwhile.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``core_clk``
+     - 889 ps
+     - both partitions, the stations, the core side of the crossing
+   * - ``fab_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - the AHB slave and the fabric side of the crossing
+   * - shift mode
+     - 10 ns on both clock ports
+     - every scan chain, with ``scan_en`` and ``test_mode`` at 1
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Every corner carries 5% on-chip variation, and 10% on the SRAMs, which have a typical view only.
+
+Clock gates are ICG cells behind the wrapper ``bse_clock_gate``, with the test enable on ``scan_en``. The gated groups are the accumulator slots, the result FIFO and the pipe in each tile, and the node pipe and the load path in the curve partition. A synchronous reset acts only on a clock edge, so every gate's enable is the functional enable ORed with the reset of its domain.
+
+Crossings
+---------
+
+Commands cross from the fabric to the core by a four-phase request and acknowledge. The command and the contents of ``RUN``, ``LOAD`` and ``TCOUNTn`` stay stable in fabric registers while the request is high, and the core captures them when it sees the synchronized request, so they form a qualified crossing. Status bits return through two-flop synchronizers. The count of scenario totals crosses by a snapshot handshake rather than Gray code, because a core reset moves it to zero in one step.
+
+A handshake returns to idle, with no spurious or corrupted command, when either side alone is reset:
+
+- The fabric side sees the core's ready flag through its own synchronizer. While the core is not ready, a command gets an AHB ERROR response and the request stays low. A request that is high when the core enters reset is dropped.
+- After its reset the core takes a request only after it has seen the request low.
+- The core side synchronizes the raw fabric reset, which it sees in three core cycles, before the fabric registers clear in three fabric cycles. It drops a command that it has not taken.
+- The AHB slave holds ``ahb_hreadyout`` low in its own reset. Its address-phase register samples the bus whenever ``ahb_hready`` is high and is not cleared by the reset, so an access that the bus accepted during the reset is known after release and ends with ERROR.
+- ``STATUS.busy`` includes a fabric-side pending flag that is set by the ``CTRL`` write and held until the acknowledge returns. The core raises its running or loading state four core cycles (more than one fabric cycle) before its acknowledge, so busy never reads 0 between an accepted start and the end of the run.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by three stages, bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. The synchronized core reset reaches each partition through one top station and is registered again inside. The top's own core flops take their reset through the same number of stages, so every core flop leaves reset on the same edge. The load station's ``ld_ready`` and the acceptance of commands are also qualified by a ready flag registered out of ``u_curve``.
+
+Minimum reset lengths are derived from the slowest path that each reset must clear.
+
+.. list-table:: Core reset
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - synchronizer
+     - 3
+   * - top station and partition register
+     - 2
+   * - clock-gate latch, so gated groups see the reset on an edge
+     - 1
+   * - pipes, FIFOs, credit counters and the return framing
+     - 1, all are reset directly
+   * - the fabric side must see the core not ready (two-flop synchronizer and one register on ``fab_clk``, 3 x 2.5 ns)
+     - 9
+   * - held low at the ready flag for the fabric to sample it, rounded up
+     - 16 in total
+
+The first five cycles pass inside the engine before reset acts, so 16 cycles at the port leave the ready flag low for at least 11 cycles (9.8 ns), which is more than the three fabric cycles that the fabric side needs to see it. A shorter pulse can be missed by the fabric side, which would then hold a request that the core never takes.
+
+.. list-table:: Fabric reset
+   :header-rows: 1
+
+   * - Step
+     - Fabric cycles
+   * - synchronizer
+     - 3
+   * - AHB slave, registers and the request flop, all reset directly
+     - 1
+   * - the core must see the raw reset through its own synchronizer (three core cycles) and drop the acknowledge
+     - 2
+   * - margin for the snapshot handshake to see its request low
+     - 2
+   * - total
+     - 8
+
+Floorplan
+---------
+
+The floorplan follows the data flow. One area model sizes both partitions: synthesized cell area, times 1.12 for scan, times 1.15 for the clock tree and repair, plus five hold buffers on each driven SRAM input, at 56% utilization of cells and macros over the core.
+
+Tile
+~~~~
+
+The tile is square, with every port on the south edge. The four cashflow banks (16.72 by 42.0 um each) stand in two full-height columns of two along the west and east edges. The west column is mirrored (MY) so that the pins of both columns face the centre, and at least 8 um is kept clear in front of every pin edge for routing and hold buffers. The curve table (8.36 by 33.6 um) stands in the south part of the centre, mirrored so that its pins face the pipe, next to the broadcast pins. The pipe fills the centre, with the accumulator and result FIFO next to the return pins and the port flops along the south edge. The broadcast and return pins take the west half of the south edge, which is the end nearest the source in all four instances.
+
+Curve partition
+~~~~~~~~~~~~~~~
+
+The curve partition is a column as tall as the two tile rows, west of the tiles. The scenario table stands at the north end of its east side, and the base curve and base PV are stacked at the south end, pins facing the logic. That leaves the east edge clear around the spine, where the broadcast and return pins are spread over about 20 um on M4 and M6, with their port flops beside them. The result pins are at the north-east corner, and the load and control pins on the west edge.
+
+Top
+~~~
+
+A strip of top logic along the west edge holds the AHB slave, the crossing, the load station and the reset synchronizers. The curve partition is east of it. The tiles form a 2x2 array east of the curve, ``u_tile0`` and ``u_tile1`` in the upper row at R0 and ``u_tile2`` and ``u_tile3`` below at MX, so every tile's port edge faces a 10 um spine between the rows. The spine carries the broadcast bus (79 wires), the four return paths (4 x 35), the return stations and repeaters, and the reset and scan wires. The result path runs in a channel of about 4 um along the north edge to the east edge, with its stations. Channels between partitions are plain and at most 10 um. Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power.
+
+Budgets
+-------
+
+- Broadcast: the curve's output flops, the top wire with repeaters and no station, the tile's input flops, one tile stage and the table write, which is four cycles against the limit of five. The far tiles set setup and the near tiles set hold, so one tile budget covers the latest and earliest arrival of the four instances.
+- Returns and results: one station on each return path, and credit depth equal to the round trip.
+- Ports of the top: load stream 400 ps in and out, result stream 355 ps, AHB 1.25 ns, each against the mean clock arrival at the port registers. The ready of each stream takes its stream's figure.
+- IR drop: 1.0% inside each partition and 2.0% in the top, 3% in total per rail, since the drops of the levels add.
+- SLVT cells: at most 35% of the cells at each level.
+
+Scan
+----
+
+Scan is full and muxed-D, with the ``core_clk`` and ``fab_clk`` domains in separate chains and no chain ending on a synchronizer's first stage. Each partition has four chains. At the top, core chain k runs from ``scan_in[k]`` through the curve partition and the tiles in the order ``u_tile0``, ``u_tile1``, ``u_tile3``, ``u_tile2`` to ``scan_out[k]``, so that the chains pass between neighbouring tiles and stay out of the spine. Chain 4 holds the fabric domain.
