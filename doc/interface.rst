@@ -84,7 +84,7 @@ Both streams use valid/ready: a beat moves on a rising ``core_clk`` edge where v
 Resets
 ------
 
-Both resets are asynchronous inputs, active low, and may be asserted and released at any time relative to either clock. Each is synchronized in its own domain (three stages) before it acts. Every flip-flop in the engine is reset synchronously, so both clocks must run while a reset is held.
+Both resets are asynchronous inputs, active low, and may be asserted and released at any time relative to either clock. Each is synchronized in its own domain (three stages) before it acts. Every control flip-flop in the engine is reset synchronously, so both clocks must run while a reset is held. Data registers behind a valid bit are not reset.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ Memory contents (scenario table, base curve, base PV, cashflow banks, curve tabl
 Reset of the core domain alone:
 
 - Every core-side transfer is dropped: a load in progress ends, a run ends, results and return messages in flight are lost, and no total is sent for an incomplete scenario.
-- ``ld_ready`` and ``res_valid`` are low from the first edge at which the synchronized reset acts until the engine is ready again (``STATUS.ready``). At most 3 core cycles pass between ``core_rst_n`` falling and both being low.
+- ``ld_ready`` and ``res_valid`` are low from the first edge at which the synchronized reset acts until the engine is ready again (``STATUS.ready``). At most 7 core cycles pass between ``core_rst_n`` falling and both being low, since the reset passes the synchronizer, the top station and the partition's own register before it acts.
 - The fabric side sees the core in reset through a synchronizer. While ``STATUS.ready`` reads 0, a write to ``CTRL`` that holds a command is answered with ERROR, and ``DONE`` reads 0.
 - A command whose handshake was open when the core reset arrived is dropped. It is never carried out after the reset ends.
 - ``ERRORS`` and ``DONE`` read 0 once the core has left reset.

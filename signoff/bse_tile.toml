@@ -1,0 +1,79 @@
+include = "signoff/bse_tile.limits.toml"
+design = "designs/bse_tile.json"
+
+[files]
+synth = "build/bse_tile/1_synth.v"
+odb = "build/bse_tile/6_final.odb"
+gds = "build/bse_tile/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bse_tile.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bse_tile.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# PORT BUDGETS
+
+# Broadcast from the curve partition with no station, and the reset station,
+# which may stand at the curve end of the spine
+[[timing.port]]
+name = ["bc_*", "core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.550]
+
+# Return and credit to and from the tile's own station in the spine
+[[timing.port]]
+name = ["rt_valid", "rt_last", "rt_data"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rt_credit"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.300]
+
+# Scan chains between neighbouring tiles
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.550]
+
+# Top repeaters and clock buffers drive every input.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "static"
+from = ["tile_id"]
+reason = "tied to the tile number at the top, so it never changes while the tile runs"
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
