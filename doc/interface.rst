@@ -296,7 +296,7 @@ The host must keep to these rules. The engine's behaviour when they are broken i
 
 1. Every bond has a tag that no other bond in the book has, and all of its cashflows lie in one tile.
 2. A tile holds cashflows 0 to ``TCOUNTn - 1`` of its bank. A bond's cashflows appear in that order with ``first`` set on the first and ``last`` on the last (both on a bond of one cashflow).
-3. At most ``SLOTS`` = 16 bonds of one tile are open at once (opened by ``first`` and not yet closed by ``last``).
+3. At most ``SLOTS`` = 12 bonds of one tile are open at once (opened by ``first`` and not yet closed by ``last``).
 4. Every bond is closed within the tile's cashflows, so none is open at the end of a scenario.
 5. Throughput rule: in every window of n consecutive cashflows of one tile, at most floor(n/4) + 8 have ``last`` set.
 

@@ -1,4 +1,4 @@
-SLOTS = 16
+SLOTS = 12
 NODES = 64
 KEYS = 8
 TAGS = 256
