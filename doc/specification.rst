@@ -112,6 +112,42 @@ The tile has one pipe with no stall inside it. A cashflow enters at issue and it
 
 The accumulate stage holds only a slot select, a 48-bit add and the write-back of the slot. The tag lookup against all slots and the choice of a free slot are made one stage earlier, with a bypass for the cashflow that is in the accumulate stage. A bypass match on a slot that is closing counts as a miss, and that slot is offered as free, because the same tag can open again in the next cycle when a one-bond tile crosses a scenario boundary.
 
+.. list-table:: Tile pipe, in cycles from issue
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - issue
+     - next cashflow, FIFO room check, read of one bank
+   * - 1
+     - cashflow
+     - bank output selected and registered
+   * - 2
+     - curve address
+     - fields decoded, curve table read at {s%2, node}
+   * - 3
+     - pair
+     - L and D registered, Booth digits of the offset
+   * - 4 to 5
+     - interpolation
+     - carry-save D x offset plus L, then the 48-bit add
+   * - 6 to 14
+     - exponential
+     - x log2(e), u = r ln 2, the squarer, table entry times the correction, rounding shift
+   * - 15 to 16
+     - scale and slot lookup
+     - DF x amount, tag compare and free-slot choice with the bypass
+   * - 17
+     - accumulate
+     - select, 48-bit add, write-back of the slot, open and close
+   * - 18 to 21
+     - FIFO and return
+     - message registers, FIFO entry, two beats on the port
+
+In ASAP7 at the slow corner a logic gate costs 40 to 50 ps, a 48-bit add about 570 ps and a carry-save tree of 13 rows about 600 ps. Each multiply therefore takes a carry-save stage and an add stage, and the exponential, with four dependent multiplies and the shift, takes nine stages rather than the three or four first planned.
+
 A tile starts scenario s once it has issued every cashflow of s-1 and holds the commit of s. The last cashflow of a scenario carries an end flag down the pipe. When it has been accumulated, every slot still open is closed with the left-open flag, and the end marker of the scenario is queued behind the scenario's last result, in the same cycle if needed, so no bubble is spent.
 
 Exponential
@@ -127,7 +163,28 @@ DF carries 23 fraction bits and the amount is a signed 32-bit integer. The contr
 Result FIFO depth
 ~~~~~~~~~~~~~~~~~
 
-A return message takes two cycles on a tile's port, and the four tiles share a merge that takes one message a cycle. When all four tiles close bonds at once each gets a quarter of the merge, which is one close every four cycles. The throughput rule of the interface (at most floor(n/4) + 8 closes in any window of n consecutive cashflows of a tile) therefore bounds each tile's backlog at 8 messages above its fair share. The FIFO holds 16 messages, which covers that backlog, the closing cashflows in flight in the pipe, and the slack of the credit loop, so a book that keeps the rule is never throttled. A book that breaks it is throttled and still gives correct results.
+A return message takes two cycles on a tile's port, and the four tiles share a merge that takes one message a cycle. When all four tiles close bonds at once each gets a quarter of the merge, which is one close every four cycles. The throughput rule of the interface (at most floor(n/4) + 8 closes in any window of n consecutive cashflows of a tile) therefore bounds each tile's backlog at 8 messages above its fair share. The FIFO holds 16 messages. The reservation counts the closes and end markers in the pipe, the FIFO entries, and the last two cashflows whose ``last`` bit is not yet decoded. The worst book that keeps the rule reaches about 8 for the burst, 1 for the end marker, about 6 closes in flight over the 24 cycles to the merge and 2 undecoded, less the 4 messages covered by credits, which is 13. A book that breaks the rule is throttled and still gives correct results.
+
+Over a whole scenario the merge is far from full. Bond tags are unique in the book and number at most 256, so a scenario carries at most 256 results and four end markers through a merge that has 1,024 cycles. Only bursts can build a backlog, and the rule bounds them.
+
+Accumulator slots
+~~~~~~~~~~~~~~~~~
+
+The number of slots is the parameter ``SLOTS``, accepted from 8 to 32. It moves the tile's size most, at about 155 cells a slot, and was set at the first synthesis to bring the tile nearest to its estimate of 22,000 cells.
+
+.. list-table:: First tile synthesis, cells without buffers and ties
+   :header-rows: 1
+
+   * - ``SLOTS``
+     - Cells
+   * - 12
+     - 22,000
+   * - 13
+     - 22,122
+   * - 16
+     - 22,492
+
+``SLOTS`` is 12, which the book rules of the interface follow.
 
 Curve partition
 ---------------
