@@ -1,8 +1,8 @@
 # MODE
 
 # Sign-off passes SDC_MODE as func or shift. The flow reads the file without it
-# and gets the functional clocks with scan_en and test_mode left free, so that
-# the shift paths are seen by hold repair.
+# and gets the functional clocks with scan_en left free, so that the shift paths
+# are seen by hold repair.
 set sdc_mode flow
 if {[info exists ::env(SDC_MODE)]} {
   set sdc_mode $::env(SDC_MODE)
@@ -34,6 +34,11 @@ if {$sdc_mode eq "func"} {
   # Shift mode holds the scan pins at 1 for the whole shift
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+} else {
+  # The flow holds test_mode at its mission value. It only bypasses the reset
+  # synchronizers, and left free it makes false paths from a core-clock input
+  # through the bypass to the AHB outputs.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # DERATES

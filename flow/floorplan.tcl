@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_physical
+read_timing_libs slow
+read_verilog $build_dir/1_synth.v
+link_design $level
+set block [ord::get_db_block]
+
+# AREA MODEL
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Count SRAM inputs driven by logic. Tied inputs need no hold buffers.
+set driven_sram_inputs 0
+foreach inst [macro_insts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL"} {
+      set tied 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied && ![string match *clk [[$iterm getMTerm] getName]]} {
+        incr driven_sram_inputs
+      }
+    }
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+set buffer_area [expr {[um [$buffer_master getWidth]] * [um [$buffer_master getHeight]]}]
+set hold_area [expr {5 * $driven_sram_inputs * $buffer_area}]
+
+set scan_factor 1.12
+set repair_factor 1.15
+set target_utilization 0.56
+set placed_cell_area [expr {$cell_area * $scan_factor * $repair_factor + $hold_area}]
+set core_area [expr {($placed_cell_area + $macro_area) / $target_utilization}]
+
+puts [format "Area model: cells %.1f um2, x %.2f x %.2f + hold %.1f um2 (%d SRAM inputs) = %.1f um2" \
+  $cell_area $scan_factor $repair_factor $hold_area $driven_sram_inputs $placed_cell_area]
+puts [format "Area model: macros %.1f um2, core %.1f um2 at %.0f%%" \
+  $macro_area $core_area [expr {100 * $target_utilization}]]
+
+# OUTLINE, MACROS AND PINS
+
+source $flow_dir/$level.tcl
+
+# TAPS
+
+# Rows are cut 2 um around every macro, and each row segment starts and ends
+# with a tap, so short segments beside a macro keep their taps.
+tapcell -distance 25 \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
+  -halo_width_x 2 \
+  -halo_width_y 2
+
+# TIES
+
+repair_tie_fanout -separation 5 [get_lib_pins */$tie_lo_cell/L]
+repair_tie_fanout -separation 5 [get_lib_pins */$tie_hi_cell/H]
+
+# REPORT
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set file [open $build_dir/2_floorplan.rpt w]
+puts $file [format "die %.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+puts $file [format "core %.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+puts $file [format "synth_cell_area %.1f" $cell_area]
+puts $file [format "model_cell_area %.1f" $placed_cell_area]
+puts $file [format "macro_area %.1f" $macro_area]
+puts $file [format "driven_sram_inputs %d" $driven_sram_inputs]
+foreach inst [macro_insts] {
+  set box [$inst getBBox]
+  puts $file [format "macro %s %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+close $file
+
+report_design_area
+write_checkpoint 2_floorplan
