@@ -20,6 +20,7 @@ module bse_tb;
   localparam int READY = 0;    // STATUS bits
   localparam int BUSY = 1;
   localparam int RUNNING = 2;
+  localparam int LOADING = 3;
   localparam int PENDING = 5;
 
   localparam logic [31:0] REJECTED = 32'h0001_0000;
@@ -380,6 +381,7 @@ module bse_tb;
   int core_reset_edges = 0;
   int core_reset_falls = 0;
   int core_reset_seen = 0;
+  bit core_reset_acted = 1'b0;   // a core reset has dropped a held result beat
 
   always @(negedge core_rst_n) begin
     core_reset_falls++;
@@ -410,6 +412,16 @@ module bse_tb;
       end else if (res_last != held_last || res_data != held_data) begin
         fail($sformatf("held beat changed from %0d %016h to %0d %016h", held_last, held_data, res_last, res_data));
       end
+    end
+
+    // A held beat can only vanish at the edge where the core reset acts, and both streams are closed from there on.
+    if (powered && !core_rst_n && held_valid && !res_valid) begin
+      core_reset_acted = 1'b1;
+    end else if (core_rst_n) begin
+      core_reset_acted = 1'b0;
+    end
+    if (core_reset_acted && ld_ready) begin
+      fail("ld_ready still high after the core reset dropped a held result beat");
     end
     core_reset_seen = core_reset_falls;
     held_valid = res_valid && !res_ready;
@@ -1302,6 +1314,35 @@ module bse_tb;
     run_book(1, 16);
     clear_errors();
     reg_expect(ERRORS_ADDR, 32'h0);
+
+    // The bank of tile 1 is loaded again from address 44, so that its used words come in the last beats, well
+    // after LOAD has been rewritten and three commands have been taken. Each command captures the new LOAD, and
+    // the load in progress must still finish as it was started.
+    step = "LOAD rewritten and commands taken during a bank load";
+    reg_write(LOAD_ADDR, {8'b0, 8'd255, 2'b0, 10'd44, 2'd1, 2'd3});
+    load_window = 1'b1;
+    fork
+      drive_beats(3, 1, 44, 256, 256);
+      begin
+        logic [31:0] status;
+        command_accepted(CMD_LOAD);
+        reg_write(LOAD_ADDR, {8'b0, 8'd2, 2'b0, 10'd300, 2'd2, 2'd1});
+        command_ok(CMD_CLEAR);
+        command_ok(CMD_LOAD);
+        command_ok(CMD_START);
+        reg_read(STATUS_ADDR, status);
+        if (!status[LOADING]) begin
+          fail("the bank load ended before the commands behind it were taken");
+        end
+        wait_idle(0, 4000);
+      end
+    join
+    if (load_taken != 256) begin
+      fail($sformatf("load ended after %0d of 256 beats", load_taken));
+    end
+    expected_errors = REJECTED;
+    expect_errors_reg();
+    run_book(1, 16);
   endtask
 
   // TEST: AHB SLAVE
@@ -1613,6 +1654,47 @@ module bse_tb;
       run_book(0, 2);
     end
 
+    // An empty run leaves its total held at the port, and a load is opened behind it with no beat offered.
+    step = "core reset with a held total and an open load";
+    for (int tile = 0; tile < 4; tile++) begin
+      reg_write(TCOUNT_ADDR + 12'(4 * tile), 32'd0);
+    end
+    reg_write(RUN_ADDR, {16'b0, 8'd0, 8'd9});
+    forget_expected();
+    clear_counts();
+    expect_empty_totals(9, 1);
+    res_ready_want = 1'b0;
+    command_accepted(CMD_START);
+    wait_idle(0, 2000);
+    begin
+      int waited = 0;
+      while (!res_valid) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > DRAIN_LIMIT) begin
+          fail("the total of an ended run is not offered on the result stream");
+        end
+      end
+      reg_write(LOAD_ADDR, {8'b0, 8'd3, 2'b0, 10'd0, 2'd0, 2'd2});
+      load_window = 1'b1;
+      command_accepted(CMD_LOAD);
+      waited = 0;
+      while (!ld_ready) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > LOAD_BEAT_LIMIT) begin
+          fail("ld_ready does not rise in a load");
+        end
+      end
+    end
+    #(DRIVE_DELAY);
+    core_reset_for(16);
+    res_ready_want = 1'b1;
+    after_core_reset();
+    expect_quiet(200);
+    load_book();
+    run_book(0, 1);
+
     step = "CTRL while the core is in reset";
     fork
       core_reset_for(100);
@@ -1871,6 +1953,47 @@ module bse_tb;
       forget_expected();
     end
     $display("fabric reset sweep: %0d of 40 starts ran", runs_seen);
+
+    // Here the reset falls in the fabric cycle before the start is driven, so the write can still complete and raise
+    // its request one fabric cycle before the registers clear. A command taken from the clearing registers would
+    // run scenario 0 with no cashflows. The extra idle cycles move the core clock phase from one trial to the next.
+    runs_seen = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      int first = 1 + offset % 16;
+      step = $sformatf("fabric reset just before a start is driven, offset %0d", offset);
+      configure_run(first, 1);
+      forget_expected();
+      clear_counts();
+      expect_scenarios(first, 1);
+      repeat (1 + offset % 7) @(posedge fab_clk);
+      #0.1;
+      fork
+        begin
+          ahb_requests = '{write_request(CTRL_ADDR, CMD_START)};
+          ahb_issue();
+        end
+        begin
+          #(0.1 * offset);
+          fab_reset_for(8);
+        end
+      join
+      wait_ready();
+      expect_fabric_reset_values();
+      wait_idle(0, 4000);
+      repeat (400) @(posedge core_clk);
+      if (beats_seen == 0) begin
+        expect_done_reg(done_before);
+      end else begin
+        if (!all_delivered()) begin
+          fail($sformatf("a run that went on through a fabric reset lost %0d beats", outstanding()));
+        end
+        expect_done_reg(1);
+        done_before = 1;
+        runs_seen++;
+      end
+      forget_expected();
+    end
+    $display("fabric reset before a start: %0d of 24 starts ran", runs_seen);
 
     step = "after the fabric reset sweep";
     run_book(1, 16);

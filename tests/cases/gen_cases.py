@@ -139,10 +139,105 @@ def check_clean(book):
         tags |= bond_tags
 
 
+# EXPONENTIAL TARGETS
+
+ENTRY = 1 << 18  # y units in one table entry
+
+
+def df_of_y(y, q_error=0):
+    """DF as the model forms it from y, with q moved by q_error."""
+    n, k, r = y >> 24, (y >> 18) % 64, y % ENTRY
+    u = (r * model.LN2) >> 24
+    q = ((u * u) >> 27) + q_error
+    p = (1 << 26) + u + q
+    m = (model.EXP_TABLE[k] * p + (1 << 25)) >> 26
+    if n >= 1:
+        return model.DF_MAX
+    if n <= -25:
+        return 0
+    return min((m + (1 << -n)) >> (1 - n), model.DF_MAX)
+
+
+def square_edges(limit):
+    """(distance, side, y) at n = -1 where u * u is within distance (at most limit) of a multiple of 2^27, so that a
+    squarer error of that size moves q by side, and DF moves with it. Nearest first."""
+    found = []
+    for r in range(ENTRY):
+        u = (r * model.LN2) >> 24
+        rest = (u * u) % (1 << 27)
+        for side, distance in ((1, (1 << 27) - rest), (-1, rest + 1)):
+            if distance <= limit:
+                for k in range(64):
+                    y = -(1 << 24) + (k << 18) + r
+                    if df_of_y(y, side) != df_of_y(y):
+                        found.append((distance, side, y))
+    return sorted(found)
+
+
+def steer(y_goal, pairs, scenarios, exact):
+    """(miss, scenario, node, offset, x) whose y is nearest y_goal within its table entry, or None."""
+    x_goal = -(-(y_goal << 30) // model.LOG2E)
+    best = None
+    for s in scenarios:
+        for node in range(64):
+            L, D = pairs[s][node]
+            if D == 0 or not min(L, L + D) <= x_goal <= max(L, L + D):
+                continue
+            guess = ((x_goal - L) << 16) // D
+            for offset in range(max(0, guess - 3), min(65535, guess + 3) + 1):
+                x = model.to_signed(L + ((D * offset) >> 16), 32)
+                y = (x * model.LOG2E) >> 30
+                miss = abs(y - y_goal)
+                if y // ENTRY != y_goal // ENTRY or (exact and miss) or (best and best[0] <= miss):
+                    continue
+                best = (miss, s, node, offset, x)
+        if best and best[0] == 0:
+            break
+    return best
+
+
+def exponential_targets(rng, curve, table, banks, first, count, per_side=32):
+    """Moves some cashflows of every tile onto chosen values of x, each in one scenario of the run: both edges of
+    every table entry, and places where q is one unit from rounding the other way."""
+    scenarios = [(first + j) % 256 for j in range(count)]
+    pairs = {s: model.node_pairs(model.unpack_scenario(table[s]), curve) for s in scenarios}
+    targets = []
+
+    # table entry edges, n = -1
+    for k in range(64):
+        turn = scenarios[k % count:] + scenarios[:k % count]
+        for y in (-(1 << 24) + k * ENTRY, -(1 << 24) + (k + 1) * ENTRY - 1):
+            place = steer(y, pairs, turn, False)
+            assert place, "no node of the curve reaches entry %d" % k
+            targets.append(place)
+
+    # squarer rounding, each r once
+    taken = {1: 0, -1: 0}
+    used = set()
+    for index, (_, side, y) in enumerate(square_edges(1 << 14)):
+        if taken[side] == per_side or y % ENTRY in used:
+            continue
+        turn = scenarios[index % count:] + scenarios[:index % count]
+        place = steer(y, pairs, turn, True)
+        if place:
+            targets.append(place)
+            taken[side] += 1
+            used.add(y % ENTRY)
+
+    # Large amounts, so that one unit of DF shows in c.
+    for tile in banks:
+        for j, (_, _, node, offset, x) in enumerate(targets):
+            assert df_of_y((x * model.LOG2E) >> 30) == model.df_of_x(x)
+            place = 1 + j * 1024 // len(targets)
+            old = model.unpack_cashflow(tile[place])
+            amount = rng.choice((-1, 1)) * rng.randint(1 << 30, (1 << 31) - 1)
+            tile[place] = model.pack_cashflow(amount, node, offset, old["tag"], old["first"], old["last"])
+
+
 # BOOK WRITER
 
 def make_book(name, rng, slots, scenarios, first, count, pv="true", node_start=0, pv_start=0, pv_words=256,
-              scen_start=None, bank_start=0, scenario_kinds=None):
+              scen_start=None, bank_start=0, scenario_kinds=None, targets=False):
     curve = base_curve(rng)
     table = [0] * 256
     for j in range(scenarios):
@@ -150,6 +245,8 @@ def make_book(name, rng, slots, scenarios, first, count, pv="true", node_start=0
         table[(first + j) % 256] = scenario_word(rng, kind)
     banks = [[cashflow(rng, *slot) for slot in tile] + [0] * (1024 - len(tile)) for tile in slots]
     tcount = [len(tile) for tile in slots]
+    if targets:
+        exponential_targets(rng, curve, table, banks, first, count)
 
     base_pv = model.base_pv_of(curve, banks, tcount)
     if pv == "random":
@@ -257,7 +354,7 @@ def workload(rng):
     assert len(shape) == 1024 and throughput_excess(shape) == 0 and most_open(shape) == model.SLOTS
     slots = [[(tags[64 * tile + j], first, last) for j, first, last in shape] for tile in range(4)]
     book = make_book("workload", rng, slots, 10, 250, 10, pv_start=128, node_start=32, bank_start=512,
-                     scenario_kinds={2: "zero", 7: "extreme"})
+                     scenario_kinds={2: "zero", 7: "extreme"}, targets=True)
     check_clean(book)
     return book
 
