@@ -300,7 +300,7 @@ The host must keep to these rules. The engine's behaviour when they are broken i
 4. Every bond is closed within the tile's cashflows, so none is open at the end of a scenario.
 5. Throughput rule: in every window of n consecutive cashflows of one tile, at most floor(n/4) + 8 have ``last`` set.
 
-A book that keeps rule 5 in every tile runs one scenario every max(1024, largest ``TCOUNTn``) cycles in steady state with ``res_ready`` held high. Rule 5 bounds throughput only: a book that breaks it gives the same results, more slowly.
+A full book (1,024 cashflows in every tile) that keeps rule 5 in every tile runs one scenario every 1,024 cycles in steady state with ``res_ready`` held high. Rule 5 bounds throughput only: a book that breaks it gives the same results, more slowly.
 
 Arithmetic
 ----------
@@ -441,7 +441,7 @@ These are internal to the engine. They are listed because they are hardened apar
 
 ``bse_tile``: ``core_clk``, ``core_rst_n`` (synchronous, already synchronized), ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``tile_id[1:0]``, broadcast inputs ``bc_valid``, ``bc_kind[1:0]``, ``bc_tile[1:0]``, ``bc_addr[9:0]``, ``bc_data[63:0]``, return outputs ``rt_valid``, ``rt_last``, ``rt_data[31:0]`` and return input ``rt_credit``.
 
-``bse_curve``: ``core_clk``, ``core_rst_n``, scan ports as the tile, control inputs ``cmd_valid``, ``cmd_op[1:0]``, ``cfg_first[7:0]``, ``cfg_count[7:0]``, ``cfg_tcount[43:0]``, ``cfg_ld_target[1:0]``, ``cfg_ld_tile[1:0]``, ``cfg_ld_addr[9:0]``, ``cfg_ld_beats[7:0]``, status outputs ``sts_ready``, ``sts_running``, ``sts_loading``, ``sts_aborting``, ``sts_errors[16:0]``, ``sts_done[8:0]``, load inputs ``ld_valid``, ``ld_data[255:0]`` and output ``ld_ready``, result outputs ``res_valid``, ``res_last``, ``res_data[63:0]`` and input ``res_ready``, broadcast outputs ``bc_*`` and, for each tile n, return inputs ``rtn_valid``, ``rtn_last``, ``rtn_data[31:0]`` and output ``rtn_credit``.
+``bse_curve``: ``core_clk``, ``core_rst_n``, scan ports as the tile, control inputs ``cmd_valid``, ``cmd_op[1:0]``, ``cfg_first[7:0]``, ``cfg_count[7:0]``, ``cfg_tcount[43:0]``, ``cfg_ld_target[1:0]``, ``cfg_ld_tile[1:0]``, ``cfg_ld_addr[9:0]``, ``cfg_ld_beats[7:0]``, status outputs ``sts_ready``, ``sts_running``, ``sts_loading``, ``sts_aborting``, ``sts_errors[16:0]``, ``sts_done[8:0]``, load inputs ``ld_valid``, ``ld_data[255:0]`` and output ``ld_ready``, result outputs ``res_valid``, ``res_last``, ``res_data[63:0]`` and input ``res_ready``, broadcast outputs ``bc_*`` and, for each tile n = 0 to 3, return inputs ``rt0_valid``, ``rt0_last``, ``rt0_data[31:0]`` and output ``rt0_credit`` (``rt1_*`` to ``rt3_*`` alike).
 
 Broadcast
 ~~~~~~~~~

@@ -297,6 +297,38 @@ Budgets
 
 - Broadcast: the curve's output flops, the top wire with repeaters and no station, the tile's input flops, one tile stage and the table write, which is four cycles against the limit of five. The far tiles set setup and the near tiles set hold, so one tile budget covers the latest and earliest arrival of the four instances.
 - Returns and results: one station on each return path, and credit depth equal to the round trip.
+
+The port budgets of the partitions are derived from the floorplan. The usable cycle is 889 - 27 = 862 ps. The broadcast wire to the farthest tile is at most about 178 um (163 um along the spine and up to 16 um across), and to the nearest at least about 24 um. Figures come from the slow-corner cell tables with the platform's wire model.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - Path
+     - Outside the partition
+     - Budget at the port
+   * - curve ``bc_*`` out to tile ``bc_*`` in, one cycle, no station
+     - curve flop to pin 104 ps (SDFHx1 67 ps, BUFx4 port buffer 37 ps), far wire with two repeaters 142 ps, about 180 ps with derate and port-register spread, tile pin to flop with setup 65 ps
+     - each partition keeps 312 ps and the wire 238 ps, so 550 ps output at the curve and 550 ps input at the tile
+   * - broadcast hold
+     - earliest arrival at a near tile about 49 ps at FF, 17 ps after derate and spread
+     - 0 ps minimum at both ends, the tile covers its own hold
+   * - tile ``rt_*`` out and ``rt_credit`` in, to and from the tile's own station
+     - at most 110 um of wire and the station's setup, 170 to 190 ps
+     - 300 ps
+   * - curve ``rt0_*`` to ``rt3_*`` in, from the stations
+     - station clock-to-output and up to 178 um, about 250 ps
+     - 400 ps
+   * - curve ``rt0_credit`` to ``rt3_credit`` out
+     - the station beside the tile
+     - 550 ps
+   * - curve control, load, result and reset ports, to neighbours in the west strip and the north channel
+     - short wires
+     - 300 ps
+   * - tile ``core_rst_n``, from one station flop that drives all five partitions
+     - the longest reset wire
+     - 550 ps
+
+Budgets count from the mean clock arrival at the port registers. They are revised once, from the first flat timing.
 - Ports of the top: load stream 400 ps in and out, result stream 355 ps, AHB 1.25 ns, each against the mean clock arrival at the port registers. The ready of each stream takes its stream's figure.
 - IR drop: 1.0% inside each partition and 2.0% in the top, 3% in total per rail, since the drops of the levels add.
 - SLVT cells: at most 35% of the cells at each level.

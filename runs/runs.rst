@@ -1,0 +1,68 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with estimated parasitics until routing, hold at the fast corner. Area is standard-cell area without macros. Every figure rests on the fakeram Liberty, which is an abstract typical-only view, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - ``bse_tile``
+     - synthesis, ``SLOTS`` 12, 13, 16
+     -
+     -
+     -
+     -
+     -
+     - 3,286 at 12
+     - `tile_slots.rst`
+   * - 2
+     - ``bse_curve``
+     - placement, stock scan-enable buffering
+     - -23.0
+     - -516.9
+     -
+     -
+     -
+     -
+     - `curve_place.rst`
+   * - 3
+     - ``bse_curve``
+     - placement, clustered scan-enable tree
+     - -4.1
+     - -15.2
+     - -0.1, not repaired
+     - 0
+     -
+     - 2,780
+     - `curve_place.rst`
+   * - 4
+     - ``bse_tile``
+     - placement
+     - +8.9
+     - 0
+     - -15.1, not repaired
+     - 0
+     -
+     - 3,655
+     - `tile_slots.rst`
+   * - 5
+     - ``bse_top``
+     - placement, test_mode free in the flow SDC
+     - -805.2
+     - -2,446.8
+     - +15.2
+     - 0
+     -
+     - 965
+     - `top_place.rst`
