@@ -41,7 +41,7 @@ First review
    * - 7. A gated group gets no edge during reset, so its valid bits keep power-up values and stale results leave after reset.
      - high
      - Every clock gate passes the clock while its domain is in reset. The gate's latch counts in the minimum reset length.
-     - bench ``core_reset`` (reset with the result FIFO full and ``res_ready`` low), four-state Icarus run after reset
+     - bench ``core_reset`` (reset with the result FIFO full and ``res_ready`` low), four-state Icarus run after reset (``make xcheck``)
    * - 8. With the bank freed at end-marker return, a fast tile's result for s+2 is added into the sum of s under result backpressure.
      - medium
      - The bank of s is rewritten only after the total of s is sent, which also frees its sum.
