@@ -115,6 +115,7 @@ Reset of the fabric domain alone:
 
 - The AHB registers return to their reset values. ``ahb_hreadyout`` is low from the first ``fab_clk`` edge at which the synchronized reset acts until it is released.
 - An AHB address phase that is accepted on the bus (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) while the slave is held in reset is not lost silently: after release its data phase ends with an ERROR response.
+- ``ahb_hready`` must be high on at least one ``fab_clk`` edge while ``fab_rst_n`` is low, as it is on an interconnect with no open data phase. The slave's address-phase register is not reset, so it takes its first defined value from the bus.
 - A command that the core has not yet taken is dropped. A command that the core has taken runs to completion (a run or a load goes on).
 - The core sees the raw ``fab_rst_n`` within 3 core cycles, before the fabric registers clear, so it never takes a command from registers that are clearing.
 
