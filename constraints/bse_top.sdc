@@ -39,6 +39,11 @@ if {$sdc_mode eq "func"} {
   # synchronizers, and left free it makes false paths from a core-clock input
   # through the bypass to the AHB outputs.
   set_case_analysis 0 [get_ports test_mode]
+
+  # scan_en stays free so that hold repair sees the shift paths. It changes
+  # only under the 10 ns shift clocks, where shift mode times it, so its
+  # setup across the die at the core clock is not repaired.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # DERATES

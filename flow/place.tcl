@@ -4,6 +4,18 @@ load_checkpoint $build_dir/4_global_place.odb {slow fast}
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# FENCES
+
+# Fences steer global placement only. Every cell added from here on (scan
+# flops, which are rebuilt, and repair buffers) would join no fence and be
+# pushed out of it, so the fences are removed before any of them is made.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN FLOPS
 
 source $flow_dir/scan_swap.tcl

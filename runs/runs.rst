@@ -66,3 +66,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      - 965
      - `top_place.rst`
+   * - 6
+     - ``bse_top``
+     - placement, test_mode held, stations fenced as planned
+     - +23.0
+     - 0
+     - +18.1, not repaired
+     - 0
+     -
+     - 944
+     - `top_place.rst`
