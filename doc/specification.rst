@@ -277,6 +277,52 @@ Floorplan
 
 The floorplan follows the data flow. One area model sizes both partitions: synthesized cell area, times 1.12 for scan, times 1.15 for the clock tree and repair, plus five hold buffers on each driven SRAM input, at 56% utilization of cells and macros over the core.
 
+The synthesized cells average 0.149 um2 against the 0.114 um2 first assumed, so the outlines came out larger than the plan's first estimates.
+
+.. list-table:: Outlines from the area model, first synthesis
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cell area (um2)
+     - Macro area (um2)
+     - Die (um)
+     - Utilization at placement
+   * - ``bse_tile``
+     - 3,286
+     - 3,090
+     - 117.72 x 117.72
+     - 50.5%
+   * - ``bse_curve``
+     - 2,401
+     - 2,468
+     - 43.74 x 245.44, as tall as two tile rows and the spine
+     - 51.9%
+   * - ``bse_top``
+     - 944 own, placed
+     - 66,168 of partitions
+     - 298.08 x 251.60
+     - 91.0%, almost all partitions
+
+Placement stands below 56% because the model counts the scan swap, the clock tree, repair and hold buffers, which come after it. The outline is fixed from measured area after the first full pass.
+
+.. list-table:: Cell counts against the estimates, first synthesis without buffers and ties
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+   * - ``bse_tile``
+     - 22,000
+     - 22,000 at ``SLOTS`` 12
+   * - ``bse_curve``
+     - 20,000
+     - 17,340
+   * - ``bse_top`` own
+     - 10,000
+     - 5,424
+
+The curve partition and the top stay below their estimates with their function complete. The top's own logic is the AHB slave, the crossing and the stations, which need fewer cells than were estimated, and nothing was added to reach the figure.
+
 Tile
 ~~~~
 
@@ -291,6 +337,8 @@ Top
 ~~~
 
 A strip of top logic along the west edge holds the AHB slave, the crossing, the load station and the reset synchronizers. The curve partition is east of it. The tiles form a 2x2 array east of the curve, ``u_tile0`` and ``u_tile1`` in the upper row at R0 and ``u_tile2`` and ``u_tile3`` below at MX, so every tile's port edge faces a 10 um spine between the rows. The spine carries the broadcast bus (79 wires), the four return paths (4 x 35), the return stations and repeaters, and the reset and scan wires. The result path runs in a channel of about 4 um along the north edge to the east edge, with its stations. Channels between partitions are plain and at most 10 um. Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power.
+
+Each top unit is fenced where the plan puts it during global placement: the load station, the crossing and the AHB slave in the west strip, the core reset synchronizer at the north end of the strip beside its pin, the two result stations along the north channel with the second ending beside the result pins, and each return station in the half of the spine next to its tile. The fences are removed before legalization, so repair buffers and the rebuilt scan flops move only locally.
 
 Budgets
 -------
