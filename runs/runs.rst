@@ -76,3 +76,43 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      - 944
      - `top_place.rst`
+   * - 7
+     - ``bse_tile``
+     - clock tree and repair, both corners
+     - +7.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 3,876
+     - `tile_backend.rst`
+   * - 8
+     - ``bse_tile``
+     - global route
+     - +5.9
+     - 0
+     - +8.1
+     - 0
+     - 
+     - 
+     - `tile_backend.rst`
+   * - 9
+     - ``bse_tile``
+     - detailed route, fill, GDS; sign-off whole run
+     - +28.5 (extracted)
+     - 0
+     - +4.6 (extracted)
+     - 0
+     - 0
+     - 3,827
+     - `tile_backend.rst`
+   * - 10
+     - ``bse_curve``
+     - clock tree and repair, then global route
+     - +4.0
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 2,971
+     -

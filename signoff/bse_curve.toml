@@ -80,3 +80,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer to bypass; every level keeps the test ports so that the chains and the test mode reach it alike"

@@ -1,0 +1,107 @@
+# BACK END
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+VIEW_CORNERS := slow typical fast
+
+stage_scan := 5_1_scan.odb
+stage_cts := 6_1_cts.odb
+stage_global_route := 6_2_groute.odb
+stage_detailed_route := 6_3_route.odb
+stage_finish := 6_final.odb
+stage_gds := 6_final.gds
+
+view_files = $(BUILD)/$(1)/views/$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef)
+
+$(foreach level,$(PARTITIONS),$(foreach stage,scan cts global_route detailed_route finish gds,\
+  $(eval .PHONY: $(level)-$(stage))\
+  $(eval $(level)-$(stage): $(BUILD)/$(level)/$(stage_$(stage)))))
+
+$(foreach level,$(PARTITIONS),\
+  $(eval .PHONY: $(level)-views $(level)-backend $(level)-scan-sim)\
+  $(eval $(level)-views: $(call view_files,$(level)))\
+  $(eval $(level)-backend: $(BUILD)/$(level)/6_final.gds $(call view_files,$(level)) $(BUILD)/pictures/$(level)_route.png))
+
+# INPUTS
+
+$(BUILD)/%/5_1_scan.stamp: $(BUILD)/%/5_place.odb FORCE
+	$(call update_stamp,flow/scan_stitch.tcl $(common) $<)
+
+$(BUILD)/%/6_1_cts.stamp: $(BUILD)/%/5_1_scan.odb FORCE
+	$(call update_stamp,flow/cts.tcl $(common) $< $(call sdc_file,$*))
+
+$(BUILD)/%/6_2_groute.stamp: $(BUILD)/%/6_1_cts.odb FORCE
+	$(call update_stamp,flow/route.tcl $(common) $< $(call sdc_file,$*))
+
+$(BUILD)/%/6_3_route.stamp: $(BUILD)/%/6_2_groute.odb FORCE
+	$(call update_stamp,flow/route.tcl $(common) $< $(call sdc_file,$*))
+
+$(BUILD)/%/6_final.stamp: $(BUILD)/%/6_3_route.odb FORCE
+	$(call update_stamp,flow/finish.tcl $(common) $< $(call sdc_file,$*))
+
+$(BUILD)/%/6_final.gds.stamp: $(BUILD)/%/6_final.odb FORCE
+	$(call update_stamp,flow/gds.py $(BUILD)/$*/6_final.def)
+
+$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.odb FORCE
+	$(call update_stamp,flow/views.tcl $(common) $< $(call sdc_file,$*))
+
+$(BUILD)/pictures/%_route.stamp: $(BUILD)/%/6_final.odb FORCE
+	$(call update_stamp,flow/picture.py $(BUILD)/$*/6_final.def)
+
+# STAGES
+
+$(BUILD)/%/5_1_scan.odb: $(BUILD)/%/5_1_scan.stamp
+	$(call run_env,$*) $(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/$*/5_1_scan.log 2>&1 || (tail -20 $(BUILD)/$*/5_1_scan.log; exit 1)
+	@cat $(BUILD)/$*/5_1_scan.chains
+
+$(BUILD)/%/6_1_cts.odb: $(BUILD)/%/6_1_cts.stamp
+	$(call run_env,$*) $(OPENROAD) flow/cts.tcl > $(BUILD)/$*/6_1_cts.log 2>&1 || (tail -20 $(BUILD)/$*/6_1_cts.log; exit 1)
+	@cat $(BUILD)/$*/6_1_cts.rpt
+
+$(BUILD)/%/6_2_groute.odb: $(BUILD)/%/6_2_groute.stamp
+	$(call run_env,$*) ROUTE_STAGE=global $(OPENROAD) flow/route.tcl > $(BUILD)/$*/6_2_groute.log 2>&1 || (tail -20 $(BUILD)/$*/6_2_groute.log; exit 1)
+	@cat $(BUILD)/$*/6_2_groute.rpt
+
+$(BUILD)/%/6_3_route.odb: $(BUILD)/%/6_3_route.stamp
+	$(call run_env,$*) ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl > $(BUILD)/$*/6_3_route.log 2>&1 || (tail -20 $(BUILD)/$*/6_3_route.log; exit 1)
+	@cat $(BUILD)/$*/6_3_route.rpt
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/6_final.stamp
+	$(call run_env,$*) $(OPENROAD) flow/finish.tcl > $(BUILD)/$*/6_final.log 2>&1 || (tail -20 $(BUILD)/$*/6_final.log; exit 1)
+	@cat $(BUILD)/$*/6_final.rpt
+
+# The fakeram macros have no drawing in the kit, so their cells stay empty.
+stream_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_128x64,$(ASAP7)/lef/$(name).lef)
+stream_gds = $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.gds.stamp
+	$(KLAYOUT) -r flow/gds.py -rd tech_file=$(ASAP7)/KLayout/asap7.lyt \
+	  -rd def_file=$(BUILD)/$*/6_final.def -rd lef_files="$(stream_lefs)" \
+	  -rd gds_files="$(stream_gds)" -rd top=$* -rd allow_empty='fake.*' \
+	  -rd out_file=$@ > $(BUILD)/$*/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/$*/6_final_gds.log; exit 1)
+	@tail -1 $(BUILD)/$*/6_final_gds.log
+
+# Each corner's views come from a session of its own.
+define views_rule
+$(call view_files,$(1)) &: $(BUILD)/$(1)/views.stamp
+	@mkdir -p $(BUILD)/$(1)/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(call run_env,$(1)) CORNER=$$$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/$(1)/views/$$$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/views/$$$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/$(1)/views/*.rpt
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call views_rule,$(level))))
+
+$(BUILD)/pictures/%_route.png: $(BUILD)/pictures/%_route.stamp
+	$(KLAYOUT) -r flow/picture.py -rd def_file=$(BUILD)/$*/6_final.def \
+	  -rd lef_files="$(stream_lefs)" -rd image=$@ > $(BUILD)/pictures/$*_route.log 2>&1
+
+# A shift through every chain of the final netlist, with the kit's cell models
+define scan_sim_rule
+$(1)-scan-sim: $(BUILD)/$(1)/6_final.v
+	python3 scripts/scan_shift_sim.py $(1) --netlist $$<
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call scan_sim_rule,$(level))))
