@@ -1,4 +1,4 @@
-# BACK END
+# STAGE TARGETS
 
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 VIEW_CORNERS := slow typical fast

@@ -30,7 +30,9 @@ if {$stage eq "global"} {
   estimate_parasitics -global_routing
 
   repair_timing -setup -verbose -repair_tns 100 -setup_margin 5
-  repair_timing -hold -verbose -hold_margin 8
+  # Hold lost up to 8 ps from global routing to extraction (the curve's
+  # scan_in[0] path at the slow corner), so the margin stays at 10 ps here.
+  repair_timing -hold -verbose -hold_margin 10
   global_route -start_incremental
   detailed_placement
   utl::teeStringBegin

@@ -116,3 +116,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 
      - 2,971
      -
+   * - 11
+     - ``bse_curve``
+     - detailed route, fill, GDS; sign-off whole run
+     - +16.0 (extracted)
+     - 0
+     - -0.6 at SS, one scan path
+     - 0
+     - 1 (M4 spacing)
+     - 2,977
+     -
