@@ -4,6 +4,70 @@ set ::clock_tree_built 1
 load_checkpoint $build_dir/6_3_route.odb {slow fast}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_3_route.spef
+}
+
+# POST-ROUTE HOLD
+
+# Hold moved by up to 17 ps between global routing and extraction on long
+# port wires (the curve's scan_in[0] at the slow corner). Where the extracted
+# wires leave less than 3 ps, hold is repaired on them, only the new buffers
+# move, and their nets are routed again.
+set hold_floor 3.0
+set eco_buffers 0
+if {[sta::worst_slack -min] < $hold_floor} {
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+
+  global_route -start_incremental
+  repair_timing -hold -verbose -hold_margin [expr {2 * $hold_floor}]
+
+  # repair_timing can leave an endpoint it will not touch (RSZ-0064, seen on
+  # the curve's scan_in[0] path). Each one left gets a buffer in front of it.
+  set index 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    incr index
+  }
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $existing [$inst getName]]} {
+      incr eco_buffers
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend changed $net
+        }
+      }
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  if {$eco_buffers > 0} {
+    detailed_route -output_drc $build_dir/6_final_drc.rpt -verbose 1
+  }
+  puts "Post-route hold: $eco_buffers buffers"
+}
 
 # FILL
 
@@ -96,6 +160,12 @@ puts $file [format "worst_hold_slack_fast_ps %.1f" [sta::worst_slack -min -scene
 puts $file [format "worst_hold_slack_slow_ps %.1f" [sta::worst_slack -min -scene slow]]
 foreach corner {slow fast} {
   puts $file [format "mean_latency_%s_ps %.1f" $corner [mean_clock_arrival core_clk $corner]]
+}
+puts $file "post_route_hold_buffers $eco_buffers"
+if {$eco_buffers > 0} {
+  set drc_file [open $build_dir/6_final_drc.rpt]
+  puts $file "post_route_router_violations [regexp -all -line {^\s*violation type:} [read $drc_file]]"
+  close $drc_file
 }
 puts $file [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $file [format "cell_area_um2 %.1f" $cell_area]

@@ -40,6 +40,6 @@ Lines from the sign-off report::
    routing           0 violations, 0 shorts, 0 of 25128 signal nets open
    lvs               0 shorts, 0 of 25130 nets open
 
-The first run failed every netlist check on one fault: the scan-enable tree's buffers were named like the nets they drive (``scan_enable_0_0``), and Yosys stopped reading the final netlist. The buffers were renamed apart from their nets, and a second run of the netlist checks (gatesim, equiv, rtl, crossings, power, ir, parasitics) passed every item. The only other item that failed was ``test_mode``, an input that the tile does not read, now allowed with its reason and not yet run again. Every other failure in both runs was a row of signoff/pending that no longer covered a failure, and those rows are removed.
+The run failed every netlist check on one fault: flow/scan_swap.tcl names the scan-enable buffers like the nets they drive (``scan_enable_0_0``), and Yosys stopped reading the final netlist. With the nets renamed in a scratch copy of the database, a second run of the netlist checks (gatesim, equiv, rtl, crossings, power, ir, parasitics) passed every item. The renaming is not yet in flow/scan_swap.tcl. The only other item that failed was ``test_mode``, an input that the tile does not read, now allowed with its reason and not yet run again. Every other failure in both runs was a row of signoff/pending that no longer covered a failure, and those rows are removed.
 
 Power and drop rest on the fakeram views and the macro powers that the limits state, so they are estimates. The drop was fed over the tile's own M6 pins, and the top's share of the 3% budget is not measured yet.
