@@ -113,9 +113,16 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	  $(YOSYS) -l $(BUILD)/$*/1_synth.log -c flow/synth.tcl > /dev/null
 	@cat $(BUILD)/$*/1_synth.rpt
 
-$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.rpt: $(BUILD)/%/2_floorplan.stamp
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call run_env,$*) $(OPENROAD) flow/floorplan.tcl > $(BUILD)/$*/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/$*/2_floorplan.log; exit 1)
 	@grep "^Area model" $(BUILD)/$*/2_floorplan.log
+
+# A stage's other outputs come with its database. They are not targets of the
+# stage's own rule: with several targets on one pattern rule, make 4.4.1 took
+# the second one it met in a call as out of date "due to unknown reasons" and
+# ran the stage again (the tile's floorplan at every call, the top's finish
+# stage in make handoff).
+$(BUILD)/%/2_floorplan.rpt: $(BUILD)/%/2_floorplan.odb ;
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/3_pdn.stamp
 	$(call run_env,$*) $(OPENROAD) flow/pdn.tcl > $(BUILD)/$*/3_pdn.log 2>&1 || (tail -20 $(BUILD)/$*/3_pdn.log; exit 1)

@@ -82,9 +82,14 @@ $(BUILD)/%/6_3_route.odb: $(BUILD)/%/6_3_route.stamp
 	$(call run_env,$*) ROUTE_STAGE=detailed $(OPENROAD) flow/route.tcl > $(BUILD)/$*/6_3_route.log 2>&1 || (tail -20 $(BUILD)/$*/6_3_route.log; exit 1)
 	@cat $(BUILD)/$*/6_3_route.rpt
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/6_final.stamp
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
 	$(call run_env,$*) $(OPENROAD) $(call finish_script,$*) > $(BUILD)/$*/6_final.log 2>&1 || (tail -20 $(BUILD)/$*/6_final.log; exit 1)
 	@cat $(BUILD)/$*/6_final.rpt
+
+# The finish stage also writes the DEF and the netlist (see the floorplan's
+# report in the Makefile for why they are not targets of its rule).
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.v: $(BUILD)/%/6_final.odb ;
 
 # The fakeram macros have no drawing in the kit, so their cells stay empty.
 stream_lefs = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
