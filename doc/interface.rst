@@ -207,7 +207,7 @@ Status
 - ``pending``: a command handshake is open. It is set by the write to ``CTRL`` that opens it.
 - ``busy``: ``pending`` or ``running`` or ``loading`` or ``aborting``. Note that busy reads 1 from the first read after the ``CTRL`` write that carried an accepted ``start`` or ``load`` until that run or load has ended, with no gap in between. Polling ``busy`` until it reads 0 is the way to wait for the end of a run or load.
 
-``ERRORS`` bits pass two-stage synchronizers one by one, which is safe because each bit only rises until a ``clear``. ``DONE`` is copied from the core by a snapshot handshake, so it reads a value that the core held at one instant, never a mixture. It can lag the core by a few fabric cycles.
+``ERRORS`` bits pass two-stage synchronizers one by one, which is safe because each bit only rises until a ``clear``. ``DONE`` is copied from the core by a snapshot handshake, so it reads a value that the core held at one instant, never a mixture. It can lag the core by a few fabric cycles during a run. Once a ``STATUS`` read has shown busy at 0 after a run or an abort, with no reset of either side since its start, every later read of ``DONE`` returns the final count of that run until the next start or reset.
 
 Load stream
 -----------

@@ -161,6 +161,10 @@ module bse_tb;
 
   initial begin : fab_clock
     int phase_ps;
+    int period_ps;
+    if ($value$plusargs("fab_period_ps=%d", period_ps)) begin
+      fab_period_ns = period_ps / 1000.0;
+    end
     if (!$value$plusargs("fab_phase_ps=%d", phase_ps)) begin
       phase_ps = 300;
     end
@@ -745,12 +749,25 @@ module bse_tb;
     end
   endtask
 
-  // Polls STATUS until busy reads 0. gap is the number of idle fab cycles between reads.
-  task automatic wait_idle(input int gap, input int limit);
+  // Polls STATUS until busy reads 0. gap is the number of idle fab cycles between reads. With read_done set, each
+  // STATUS read is followed by a DONE read in the very next transfer, and the DONE of the last pair is kept.
+  logic [31:0] done_after_idle = '0;
+
+  task automatic wait_idle(input int gap, input int limit, input bit read_done = 1'b0);
     logic [31:0] status;
     longint start = fab_cycle;
     forever begin
-      reg_read(STATUS_ADDR, status);
+      if (read_done) begin
+        ahb_requests = '{read_request(STATUS_ADDR), read_request(DONE_ADDR)};
+        ahb_issue();
+        if (ahb_replies[0].error || ahb_replies[1].error) begin
+          fail("STATUS or DONE read answered with ERROR");
+        end
+        status = ahb_replies[0].rdata;
+        done_after_idle = ahb_replies[1].rdata;
+      end else begin
+        reg_read(STATUS_ADDR, status);
+      end
       check_status_word(status);
       if (!status[BUSY]) begin
         break;
@@ -764,6 +781,13 @@ module bse_tb;
       fail("STATUS.ready read 0 at the end of a command");
     end
   endtask
+
+  // The DONE read that came right after the STATUS read showing busy at 0 must already hold the final count.
+  function automatic void expect_done_after_idle(input int value);
+    if (done_after_idle != 32'(value)) begin
+      fail($sformatf("DONE read %0d in the transfer after STATUS showed busy at 0, %0d expected", done_after_idle, value));
+    end
+  endfunction
 
   // Waits for the slave to leave its reset, then polls STATUS until the core is ready.
   task automatic wait_ready();
@@ -972,7 +996,8 @@ module bse_tb;
 
   // After busy reads 0 the run has ended, so its beats can only be waiting in the stations.
   task automatic finish_run(input int count, input int gap, input int drain = DRAIN_LIMIT);
-    wait_idle(gap, 400000);
+    wait_idle(gap, 400000, 1'b1);
+    expect_done_after_idle(count);
     wait_delivered(drain);
     expected_errors |= flags_of_book();
     reg_expect(ERRORS_ADDR, expected_errors);
@@ -1129,12 +1154,13 @@ module bse_tb;
     if (delay % 2 == 1) begin
       command_ok(CMD_ABORT);
     end
-    wait_idle(0, 20000);
+    wait_idle(0, 20000, 1'b1);
     repeat (DRAIN_LIMIT) @(posedge core_clk);
     totals_before = totals_seen;
     if (totals_before >= count) begin
       fail("the abort came after the run had ended");
     end
+    expect_done_after_idle(totals_before);
     expect_done_reg(totals_before);
     forget_expected();
     expect_quiet(200);
@@ -1168,11 +1194,12 @@ module bse_tb;
     command_ok(CMD_ABORT);
     repeat (400) @(posedge core_clk);
     res_ready_want = 1'b1;
-    wait_idle(0, 20000);
+    wait_idle(0, 20000, 1'b1);
     repeat (DRAIN_LIMIT) @(posedge core_clk);
     if (totals_seen >= 16) begin
       fail("the abort came after the run had ended");
     end
+    expect_done_after_idle(totals_seen);
     expect_done_reg(totals_seen);
     forget_expected();
     expect_quiet(200);
@@ -1198,8 +1225,9 @@ module bse_tb;
       wait (totals_seen == 1);
       repeat (6 * trial) @(posedge core_clk);
       command_ok(CMD_ABORT);
-      wait_idle(0, 20000);
+      wait_idle(0, 20000, 1'b1);
       repeat (DRAIN_LIMIT) @(posedge core_clk);
+      expect_done_after_idle(totals_seen);
       expect_done_reg(totals_seen);
       ended += totals_seen == 2;
       forget_expected();
