@@ -216,6 +216,8 @@ Uncertainty is 27 ps for setup and 8 ps for hold in both modes. Every corner car
 
 Clock gates are ICG cells behind the wrapper ``bse_clock_gate``, with the test enable on ``scan_en``. The gated groups are the accumulator slots, the result FIFO and the pipe in each tile, and the node pipe and the load path in the curve partition. A synchronous reset acts only on a clock edge, so every gate's enable is the functional enable ORed with the reset of its domain.
 
+A tile's pipe clock runs while a cashflow or marker is in the pipe or the accumulate stage, and it stops when the tile has nothing to issue, between runs and while the tile waits for the commit of its next scenario. Its last edge comes at most 18 core cycles after the edge that takes the tile's last issue: 15 edges carry the token through the 16 pipe stages, one moves it into the accumulate stage, one into the write-back and message registers, and one clears those. The clock then stays stopped until the next issue or core reset.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -243,6 +245,10 @@ A handshake returns to idle, with no spurious or corrupted command, when either 
 - The core side synchronizes the raw fabric reset, which it sees in three core cycles, before the fabric registers clear in three fabric cycles. It drops a command that it has not taken.
 - The AHB slave holds ``ahb_hreadyout`` low in its own reset. Its address-phase register samples the bus whenever ``ahb_hready`` is high and is not cleared by the reset, so an access that the bus accepted during the reset is known after release and ends with ERROR.
 - ``STATUS.busy`` includes a fabric-side pending flag that is set by the ``CTRL`` write and held until the acknowledge returns. The core raises its running or loading state four core cycles (more than one fabric cycle) before its acknowledge, so busy never reads 0 between an accepted start and the end of the run.
+
+At the end of a run the core keeps its running flag up until five core cycles after it has taken the first DONE snapshot that follows the end. The snapshot handshake runs freely, and the core takes a snapshot on the third core edge after the fabric edge that raised the request (two synchronizer stages, then the take), so the take lies between two and three core cycles after a fabric edge. The fabric side first samples the acknowledge on its next edge, which comes at most one fabric cycle after the take, and less than one fabric cycle minus two core cycles after it once the fabric cycle is longer than three core cycles. The fabric side therefore loads DONE no later than the edge at which it first sees running low whenever the fabric period is shorter than seven core periods (6.2 ns). At the stated 2.5 ns the acknowledge is sampled at least 1.9 ns before running falls, even when the fabric edge right after the take misses it. The wider range does not widen the interface, whose minimum reset lengths below are derived for a 2.5 ns fabric clock.
+
+This order is not visible to a host. Because running falls only after the snapshot has been taken, DONE is loaded at most one fabric cycle after the edge at which running is first seen low, even with a shorter hold, and a host reads DONE at least one transfer after the ``STATUS`` read that shows busy at 0. The order is therefore checked inside the design, at a fabric period between five and seven core periods, where a hold of three cycles fails.
 
 Resets
 ------
