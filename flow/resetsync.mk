@@ -57,7 +57,8 @@ reset-loss-selftest:
 # MUTANT PROOFS
 
 # Each listed survivor of the mutant check is set against the design in a
-# miter. The tile's proof runs up to its 15-minute limit.
+# miter. The tile's miter for seed2_110 is not listed: check-internal catches
+# that mutant, and its proof has not been decided.
 MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 
 .PHONY: mutant-proofs

@@ -5,7 +5,9 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=${MUTANT_PROOF_DIR:-$repo/build/mutant_proofs}
 limit=${MUTANT_PROOF_SECONDS:-900}
 
-# Arguments name the proofs to run, all in the verdicts file by default.
+# Arguments name the proofs to run, all in the verdicts file by default. A
+# proof with no listed verdict, such as the tile's miter for seed2_110, can
+# still be run by name, and it then fails whatever it gives.
 proofs=("$@")
 if [[ ${#proofs[@]} -eq 0 ]]; then
   mapfile -t proofs < <(awk '{print $1}' "$repo/tests/mutants/verdicts")
@@ -70,7 +72,10 @@ for proof in "${proofs[@]}"; do
       detail="status ${status:-none}"
       ;;
   esac
-  if [[ $verdict == "$wanted" ]]; then
+  if [[ -z $wanted ]]; then
+    echo "$proof: $verdict ($detail, $seconds s), not in the verdicts file"
+    failed=1
+  elif [[ $verdict == "$wanted" ]]; then
     echo "$proof: $verdict ($detail, $seconds s)"
   else
     echo "$proof: $verdict ($detail, $seconds s), $wanted listed"
