@@ -195,4 +195,52 @@ The registers' clock edges came out at 526.5 to 575.1 ps on the tree stage's las
 
 Hold lost 25 ps between global routing and extraction at ``u_return_station0`` and ``u_return_station3``, the same paths as in run 24, and the post-route ECO mended it with 27 hold buffers. Its route could not fit all of them beside the spine's pins: 4 shorts on M2 at the upper edge of the spine and 27 spacing markers of clock wires (double spacing) against the rails. Rerouting the nets named in those markers, among the fillers, left none; the finish stage now does that itself (commit e55c907), but the whole run of run 28 was made before it.
 
-Three pins stay over the slew limit at SS after extraction on run 27: ``u_curve/rt3_data[9]`` (0.411 ns), the output of the repair buffer ``wire4299`` (0.393 ns) and ``place1430/A`` (0.327 ns). The first two are the two ends of one return wire: the repair buffer ``wire4299`` drives 155 um of spine wire from ``u_return_station3`` into the curve partition's ``rt3_data[9]``, which met the limit on estimated wires. A repeater half way along each return wire from ``u_return_station3``, placed at the tree stage, is the next step.
+Three pins stay over the slew limit at SS after extraction on run 27: ``u_curve/rt3_data[9]`` (0.411 ns), the output of the repair buffer ``wire4299`` (0.393 ns) and ``place1430/A`` (0.327 ns). The first two are the two ends of one return wire from ``u_return_station3`` into the curve partition's ``rt3_data[9]``.
+
+Runs 29 and 30: post-route repair from the dont-use list
+--------------------------------------------------------
+
+``wire4299`` and ``wire4302``, which drive the last two pins, are not tree or global-route buffers. The post-route repair of the finish stage inserted them, as HB1xp67 delay cells, when it split the four nets that extraction had shown over the limit. Every other stage of the flow sets the dont-use list, which bars the ``xp`` cells, but the top's finishing script did not, so the repair took the weakest buffer that met the limit on the new nets' estimated wires. Once routed, the two cells drove 108 um and 91 um of spine wire at 0.393 and 0.319 ns.
+
+The finishing script now sets the dont-use list before the repair. Run 29 repeated the finish stage on run 27's routed database with that change: the repair split the same four nets with BUFx2 cells, and hold took 30 buffers in place of 27. Extraction after the ECO route showed no pin over the slew or capacitance limit and hold at +5.5 ps. The ECO route left 38 markers (11 shorts on M2 at the upper edge of the spine, 27 spacing markers), and routing the 41 nets named in them again in the same session kept all 38 through two rounds of 57 iterations each. The same nets routed again in a fresh session from the written database left none. The finish stage of the top is now two sessions: flow/finish_top.tcl repairs, routes the ECO and fills, and writes 6_4_eco.odb, and flow/finish_top_final.tcl routes the marked nets again, checks, writes the outputs and extracts. Run 30 is that stage on run 27's routed database.
+
+.. list-table:: Finish stage on run 27's routed database (slow corner for setup, fast corner for hold, extracted)
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Slew pins over
+     - Router markers
+     - ECO cells
+   * - 27, without the dont-use list, markers routed again in a session of their own
+     - +6.9
+     - +5.9
+     - 3
+     - 0
+     - 4 slew, 27 hold
+   * - 29, with the list, markers routed again in the same session
+     - +7.0
+     - +6.0
+     - 0
+     - 38
+     - 4 slew, 30 hold
+   * - 30, with the list, markers routed again in a second session
+     - +7.0
+     - +6.0
+     - 0
+     - 0
+     - 4 slew, 30 hold
+
+Run 30's flow report (build/bse_top/6_final.rpt)::
+
+    worst_slack_ps 7.0
+    worst_hold_slack_fast_ps 6.0
+    post_route_new_cells 34
+    post_route_slew_pins_before 4
+    post_route_slew_pins_after 0
+    post_route_capacitance_pins_after 0
+    post_route_router_violations 0
+    cells 11268
+
+The first session took 39 minutes and the second 19 on 8 threads, with other runs on the machine. Run 31 (runs/release.rst) is ``make signoff`` from a clean checkout with this finish stage.
