@@ -296,3 +296,23 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      -
      - runs/release.rst, runs/signoff.csv
+   * - 29
+     - ``bse_top``
+     - finish stage on run 27's routed database with the dont-use list, markers routed again in the same session
+     - +7.0
+     - 0
+     - +6.0
+     - 0
+     - 38 router markers left (11 shorts on M2); 0 slew pins over
+     - 1,250.5
+     - `top_backend.rst`
+   * - 30
+     - ``bse_top``
+     - the same, with the markers routed again in a second session
+     - +7.0
+     - 0
+     - +6.0
+     - 0
+     - 0 router markers; 0 slew pins over (sign-off electrical, slack and routing pass)
+     - 1,250.5
+     - `top_backend.rst`
