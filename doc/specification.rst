@@ -231,7 +231,7 @@ At the top, the curve partition spans the core's height west of the tiles and th
 - Every tap and partition pin is fed by a branch from the nearest trunk buffer, down the west strip, or down the nearer channel beside a tile column to the spine and along it, with a buffer every 80 um where rows are, one at the foot of the channel and one at its end. Drawn straight down over an upper tile, as before run 26, those branches were routed round by the channels anyway, up to 230 um behind one buffer, with 0.37 ns of slew at the next.
 - A tap's edge is the mean arrival at its flops, and a partition's is the arrival at its pin plus the mean latency of its own tree from its slow view. Every branch is slowed by buffers at its end to the latest edge, first on placement estimates and then on globally routed wires, where the far tiles came out 85 ps later than estimated.
 
-The latency is set by the farthest partition's branch and its own tree. On the routed top with both partitions' extracted layouts (run 28), the mean arrival at each level's registers lies between 501 and 537 ps at the slow corner and between 286 and 317 ps at the fast corner, against 529 to 549 ps and 320 to 342 ps before the branches went down the channels (flat timing, runs/flat_timing_final/clocks.csv and runs/flat_timing/clocks.csv).
+The latency is set by the farthest partition's branch and its own tree. On the routed top with both partitions' extracted layouts (run 31), the mean arrival at each level's registers lies between 502 and 537 ps at the slow corner and between 286 and 317 ps at the fast corner, against 529 to 549 ps and 320 to 342 ps before the branches went down the channels (flat timing, runs/flat_timing_final/clocks.csv and runs/flat_timing/clocks.csv).
 
 Crossings
 ---------

@@ -1,17 +1,130 @@
 Release 1.0
 ===========
 
-Release 1.0 is the commit that carries this file's last change, on top of run 28. It is not a signed-off design: the top's electrical check is open on three pins (signoff/pending), and everything else that the sign-off command and the project's checks judge passes, as below.
+Release 1.0 is the commit that carries this file's last change, on top of run 31. Every level is signed off: ``make signoff`` from a clean checkout ends MAKE SIGNOFF PASS, and ``signoff run --release`` gives SIGNOFF PASS at ``bse_tile``, ``bse_curve`` and ``bse_top``.
 
-Run 28: make signoff from a clean checkout
+Release 1.0 was first cut at commit 33e3c12 on run 28, with the top's electrical check open on three pins. The cause was the top's post-route repair, which ran without the dont-use list (runs/top_backend.rst, runs 29 and 30). The release was cut again on run 31 once that was fixed.
+
+Run 31: make signoff from a clean checkout
 ------------------------------------------
+
+Run 31 began on a fresh clone with ``build/`` linked to an empty folder and ``THREADS=8``, the thread count of every build in runs/. The partitions and the top up to detailed routing were built at commit cc901c2, and the top's finish stage and everything after it at commit d251a4e. No input of an earlier stage changed between the two commits. It took five make calls in three steps on the one build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Commit
+     - From
+     - To
+     - What ran
+   * - ``make bse_tile-backend``, then ``make bse_curve-backend`` and ``make bse_top-scan``
+     - cc901c2
+     - 05:16
+     - 07:40
+     - the tile (to 06:42) and the curve partition (to 07:35) from synthesis to GDS and views, then the top from synthesis to scan stitching
+   * - ``make bse_top-detailed_route``
+     - cc901c2
+     - 07:41
+     - 08:23
+     - the top's tree, global route and detailed route
+   * - ``make signoff``
+     - d251a4e
+     - 08:24
+     - 10:22
+     - the top's finish stage in its two sessions and its GDS, the three sign-off runs, the target checks, scan shift, the frozen-tile check, flat timing and the four-state check
+
+From the clean checkout to the verdict took 5 h 05 min 37 s of wall time (05:16:40 to 10:22:17), with other runs on the machine. The top's routed database before the finish stage was byte-identical to run 27's, and its final DEF and netlist to run 30's. The tile's netlist and LEF came out byte-identical to the frozen database (runs/frozen_tile.csv). The tile's floorplan stage ran again in the last call of step 1 and in step 2, with a byte-identical database each time, because of the make fault that commit 90f4431 fixed. Step 3, at the fixed commit, ran no stage again. While step 1 was running, a second make call was started by mistake at 07:39:18 and stopped three seconds later, inside the tile's floorplan stage, before that stage wrote its database.
+
+.. list-table:: Verdicts of run 31
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - ``signoff-bse_tile``
+     - SIGNOFF PASS, 28 passed
+     - setup +20.2 ps, hold +5.6 ps, 43.12 mW, drop 0.71%
+   * - ``signoff-bse_curve``
+     - SIGNOFF PASS, 28 passed
+     - setup +12.5 ps, hold +6.3 ps, 25.24 mW, drop 0.43% on VDD and 0.46% on VSS
+   * - ``signoff-bse_top``
+     - SIGNOFF PASS, 28 passed
+     - setup +7.0 ps at SS, hold +6.0 ps at FF, 202.5 mW, drop 1.30% on VDD and 1.24% on VSS, no pin over the slew limit, DRC on the 150 of 750 windows that the deck drew and LVS clean
+   * - ``check-targets``
+     - FLOORPLAN, IR and BROADCAST PASS
+     - drop of the top and the worst partition 2.013% on VDD and 1.956% on VSS against 3%; SLVT 0.4%, 2.2% and 3.0%; broadcast 4 cycles into every tile
+   * - ``scan-sims``
+     - SCAN SHIFT PASS at every level
+     - the top's five chains, 20,465 flops, 5,246 shift cycles on Verilator (1,027 s)
+   * - ``check-frozen``
+     - FROZEN TILE PASS
+     - four instances and the GDS cell from the frozen tile database
+   * - ``flat-timing``
+     - FLAT TIMING PASS
+     - worst setup +7.0 ps (a top path), worst partition port +12.5 ps at SS, hold +3.0 ps at FF (``u_tile0``)
+   * - ``xcheck``
+     - XCHECK PASS
+     - data outputs known 128 core and 44 fabric cycles after reset
+   * - ``make signoff``
+     - MAKE SIGNOFF PASS
+     -
+
+Release bars
+------------
+
+``signoff run signoff/<level>.toml --release`` ran on run 31's databases at commit d251a4e, each with a folder of its own, beside call 3: the partitions from 08:24 to 09:12, while the top's finish stage ran, and the top from 09:25 to 09:59, once its GDS was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+   * - ``bse_tile``
+     - SIGNOFF PASS, 29 passed
+   * - ``bse_curve``
+     - SIGNOFF PASS, 29 passed
+   * - ``bse_top``
+     - SIGNOFF PASS, 29 passed
+
+Views
+-----
+
+``make handoff`` ran on run 31's build folder at commit d251a4e from 09:29 to 09:36, beside call 3's sign-off runs. It ran no stage again and wrote the top's views (LEF, Liberty and SPEF for each corner), the SDC of each mode at every level and the copies of the GDS and netlists: 33 views, listed with their sizes, checksums, commit and stage stamps in runs/views_manifest.csv. The partitions' LEF and Liberty in it equal the committed ones in views/, and the ``rebuilt`` check of both partition runs passes. The top's Liberty models, written one corner a session, read +7.0 ps of setup at SS and +5.9 ps of hold at FF.
+
+Report excerpts
+---------------
+
+Worst setup at SS and hold at FF per level and mode, and the drop per rail, from run 31's sign-off reports. The drop per layer of the top's grid, which run 31 keeps, is in runs/top_power.rst::
+
+    bse_tile   setup/func/SS    0.020173 ns (at least 0), u_exp.y_sum_q[21]$_DFF_P_/QN to u_exp.r_q[16]$_DFF_P_/D
+    bse_tile   hold/func/FF     0.005639 ns (at least 0), u_accum.base_q[6]$_DFF_P_/QN to u_accum.g_slot[0].slot_sum_q[6]$_DFF_P_/SI
+    bse_tile   setup/shift/SS   0.12817 ns (at least 0), tile_id[0] to u_accum.drop_last_q$_SDFF_PN0_/D
+    bse_tile   hold/shift/FF    0.005639 ns (at least 0), u_accum.base_q[6]$_DFF_P_/QN to u_accum.g_slot[0].slot_sum_q[6]$_DFF_P_/SI
+    bse_tile   drop/VDD         0.714 % (at most 1), 5 mV at u_table.u_macro (31.18, 18.96)
+    bse_tile   drop/VSS         0.714 % (at most 1), 5 mV at u_table.u_macro (31.18, 18.576)
+    bse_curve  setup/func/SS    0.012495 ns (at least 0), g_return[0].u_return.count[0]$_SDFF_PN0_/QN to u_result.merge_data[56]$_DFF_P_/D
+    bse_curve  hold/func/FF     0.006291 ns (at least 0), u_result.subtract_data[60]$_DFF_P_/QN to u_node_pipe.shift[94]$_DFFE_PP_/SI
+    bse_curve  setup/shift/SS   9.1235 ns (at least 0), g_return[0].u_return.count[0]$_SDFF_PN0_/QN to u_result.merge_data[56]$_DFF_P_/D
+    bse_curve  hold/shift/FF    0.006291 ns (at least 0), u_result.subtract_data[60]$_DFF_P_/QN to u_node_pipe.shift[94]$_DFFE_PP_/SI
+    bse_curve  drop/VDD         0.42857 % (at most 1), 3 mV at u_curve_ram.u_macro (34.03, 55.008)
+    bse_curve  drop/VSS         0.46371 % (at most 1), 3.25 mV at u_curve_ram.u_macro (34.03, 54.624)
+    bse_top    setup/func/SS    0.006982 ns (at least 0), core_rst_local_n$_DFF_P_/QN to u_cmd_core.cfg_ld_tile[0]$_SDFFE_PN0P_/D
+    bse_top    hold/func/FF     0.005981 ns (at least 0), u_tile0/rt_data[29] to u_return_station0.curve_rt_data[29]$_SDFF_PN0_/D
+    bse_top    setup/shift/SS   0.59859 ns (at least 0), u_ahb_slave.tcount_words[17]$_SDFFE_PN0P_/QN to u_cmd_core.cfg_tcount[17]$_SDFFE_PN0P_/D
+    bse_top    hold/shift/FF    0.005981 ns (at least 0), u_tile0/rt_data[29] to u_return_station0.curve_rt_data[29]$_SDFF_PN0_/D
+    bse_top    drop/VDD         1.2994 % (at most 2), 9.1 mV at u_tile2 (116.154, 59.043)
+    bse_top    drop/VSS         1.242 % (at most 2), 8.69 mV at u_tile3 (232.218, 59.427)
+
+Run 28: the first cut
+---------------------
 
 Run 28 began on a fresh clone with ``build/`` linked to an empty folder, ``THREADS=8`` (the thread count of every build in runs/), with the partitions at commit 4abb1a8. Their inputs are the same at commits 867a079 and 3c40179, so no partition stage ran again after the checkout moved on; the top was built at 3c40179. It took four make calls on the one build folder:
 
 .. list-table::
    :header-rows: 1
 
-   * - Call
+   * - Step
      - Commit
      - From
      - To
@@ -89,32 +202,3 @@ Release bars
      - SIGNOFF PASS, 29 passed
    * - ``bse_top``
      - SIGNOFF FAIL, 27 passed; electrical fails on the three slew pins at SS, and slack only on the pending row of its slack, which had gone stale at commit 3c40179
-
-Views
------
-
-The partitions' LEF and Liberty of run 28 are the committed ones in views/ (the ``rebuilt`` check of both partition runs passes). The view manifest, runs/views_manifest.csv, still lists the databases of runs 13, 15 and 19. ``make handoff`` was started on run 28's build folder after the verdict: it wrote both partitions' GDS, netlist and per-mode SDC into their views folders, and then began the top's finish stage again although none of its inputs had changed in content. That call was stopped before the stage wrote anything, so the top's views and the renewed manifest were not made; why make took the top's finish stage as out of date was not found. Each make call of run 28 also ran the tile's floorplan stage again, whose database came out byte-identical each time, so nothing after it ran again.
-
-Report excerpts
----------------
-
-Worst setup at SS and hold at FF per level and mode, and the drop per rail, from run 28's sign-off reports (build/signoff/<level>/report.json). The drop per layer of the top's grid, which run 28 keeps, is in runs/top_power.rst::
-
-    bse_tile   setup/func/SS    0.020173 ns (at least 0), u_exp.y_sum_q[21]$_DFF_P_/QN to u_exp.r_q[16]$_DFF_P_/D
-    bse_tile   hold/func/FF     0.005639 ns (at least 0), u_accum.base_q[6]$_DFF_P_/QN to u_accum.g_slot[0].slot_sum_q[6]$_DFF_P_/SI
-    bse_tile   setup/shift/SS   0.12817 ns (at least 0), tile_id[0] to u_accum.drop_last_q$_SDFF_PN0_/D
-    bse_tile   hold/shift/FF    0.005639 ns (at least 0), u_accum.base_q[6]$_DFF_P_/QN to u_accum.g_slot[0].slot_sum_q[6]$_DFF_P_/SI
-    bse_tile   drop/VDD         0.714 % (at most 1), 5 mV at u_table.u_macro (31.18, 18.96)
-    bse_tile   drop/VSS         0.714 % (at most 1), 5 mV at u_table.u_macro (31.18, 18.576)
-    bse_curve  setup/func/SS    0.012495 ns (at least 0), g_return[0].u_return.count[0]$_SDFF_PN0_/QN to u_result.merge_data[56]$_DFF_P_/D
-    bse_curve  hold/func/FF     0.006291 ns (at least 0), u_result.subtract_data[60]$_DFF_P_/QN to u_node_pipe.shift[94]$_DFFE_PP_/SI
-    bse_curve  setup/shift/SS   9.1235 ns (at least 0), g_return[0].u_return.count[0]$_SDFF_PN0_/QN to u_result.merge_data[56]$_DFF_P_/D
-    bse_curve  hold/shift/FF    0.006291 ns (at least 0), u_result.subtract_data[60]$_DFF_P_/QN to u_node_pipe.shift[94]$_DFFE_PP_/SI
-    bse_curve  drop/VDD         0.42857 % (at most 1), 3 mV at u_curve_ram.u_macro (34.03, 55.008)
-    bse_curve  drop/VSS         0.46371 % (at most 1), 3.25 mV at u_curve_ram.u_macro (34.03, 54.624)
-    bse_top    setup/func/SS    0.005438 ns (at least 0), core_rst_local_n$_DFF_P_/QN to u_cmd_core.cfg_ld_addr[4]$_SDFFE_PN0P_/D
-    bse_top    hold/func/FF     0.005121 ns (at least 0), u_tile0/rt_data[29] to u_return_station0.curve_rt_data[29]$_SDFF_PN0_/D
-    bse_top    setup/shift/SS   0.59854 ns (at least 0), u_ahb_slave.tcount_words[17]$_SDFFE_PN0P_/QN to u_cmd_core.cfg_tcount[17]$_SDFFE_PN0P_/D
-    bse_top    hold/shift/FF    0.005121 ns (at least 0), u_tile0/rt_data[29] to u_return_station0.curve_rt_data[29]$_SDFF_PN0_/D
-    bse_top    drop/VDD         1.3003 % (at most 2), 9.1 mV at u_tile2 (116.154, 59.043)
-    bse_top    drop/VSS         1.2427 % (at most 2), 8.7 mV at u_tile3 (232.218, 59.427)

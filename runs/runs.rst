@@ -316,3 +316,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 router markers; 0 slew pins over (sign-off electrical, slack and routing pass)
      - 1,250.5
      - `top_backend.rst`
+   * - 31
+     - all
+     - ``make signoff`` from a clean checkout, the top's finish stage and after at commit d251a4e
+     - see the README's table
+     -
+     -
+     -
+     -
+     -
+     - runs/release.rst, runs/signoff.csv

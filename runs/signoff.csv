@@ -8,7 +8,7 @@ bse_curve,excepted_endpoints,0
 bse_curve,exceptions,4
 bse_curve,hold_slack_ns,0.006291
 bse_curve,period_ns,0.889
-bse_curve,power_mw,25.2395
+bse_curve,power_mw,25.2364
 bse_curve,setup_slack_ns,0.012495
 bse_curve,synth_cells,18816
 bse_curve,timed_endpoints,13400
@@ -23,23 +23,23 @@ bse_tile,exceptions,6
 bse_tile,hold_slack_ns,0.005639
 bse_tile,max_delays_ns,0.889
 bse_tile,period_ns,0.889
-bse_tile,power_mw,43.1487
+bse_tile,power_mw,43.12
 bse_tile,setup_slack_ns,0.020173
 bse_tile,synth_cells,23505
 bse_tile,timed_endpoints,16992
 bse_tile,wire_length_um,142924
 bse_top,bench_burst_scenario_cycles,260
 bse_top,bench_scenario_cycles,1024
-bse_top,cell_area_um2,1193.33
+bse_top,cell_area_um2,1192.82
 bse_top,core_area_um2,69616.9
 bse_top,die_area_um2,70832.6
 bse_top,excepted_endpoints,482
 bse_top,exceptions,11
-bse_top,hold_slack_ns,0.005121
+bse_top,hold_slack_ns,0.005981
 bse_top,max_delays_ns,0.889
 bse_top,period_ns,0.889
-bse_top,power_mw,202.639
-bse_top,setup_slack_ns,0.005438
+bse_top,power_mw,202.522
+bse_top,setup_slack_ns,0.006982
 bse_top,synth_cells,6570
 bse_top,timed_endpoints,6782
-bse_top,wire_length_um,102273
+bse_top,wire_length_um,102277
