@@ -253,7 +253,7 @@ This order is not visible to a host. Because running falls only after the snapsh
 Resets
 ------
 
-Each reset is synchronized in its own domain by three stages, bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. The synchronized core reset reaches each partition through one top station and is registered again inside. The top's own core flops take their reset through the same number of stages, so every core flop leaves reset on the same edge. The load station's ``ld_ready`` and the acceptance of commands are also qualified by a ready flag registered out of ``u_curve``.
+Each reset is synchronized in its own domain by three stages, bypassed when ``test_mode`` is 1. Every other flip-flop has a synchronous reset, since no ASAP7 scan flop has an asynchronous one. The synchronized core reset reaches each partition through one top station and is registered again inside. The top's own core flops take their reset through the same number of stages, the second of them a register of their own unit (the crossing, the load station, each result station and each return station), so every core flop leaves reset on the same edge. The eight unit registers are copies of one stage, each placed beside its unit, because a single register at that stage drove the top's core logic across the die and gave the top's worst setup path (``core_rst_local_n`` to ``u_cmd_core``, +7.0 ps in release 1.0). The load station's ``ld_ready`` and the acceptance of commands are also qualified by a ready flag registered out of ``u_curve``.
 
 Minimum reset lengths are derived from the slowest path that each reset must clear.
 

@@ -38,7 +38,10 @@ module bse_top (
   // RESETS
   logic core_rst_sync_n;
   logic core_rst_station_n;
-  logic core_rst_local_n;
+  logic core_rst_cmd_n;
+  logic core_rst_load_n;
+  logic [1:0] core_rst_result_n;
+  logic [3:0] core_rst_return_n;
   logic fab_rst_sync_n;
 
   bse_reset_sync u_core_reset_sync (
@@ -58,10 +61,20 @@ module bse_top (
   // The partitions register core_rst_n once more inside, so the top's own
   // core flops take their reset one stage after the station. Every core flop
   // then leaves reset on the same edge.
-  always_ff @(posedge core_clk) begin
-    core_rst_station_n <= core_rst_sync_n;
-    core_rst_local_n <= core_rst_station_n;
-  end
+  always_ff @(posedge core_clk) core_rst_station_n <= core_rst_sync_n;
+
+  // LOCAL RESETS
+  // Each unit of the top has a copy of the local stage of its own, placed
+  // beside it, since a single local flop fanned out across the die. The
+  // copies are kept, or synthesis would merge them back into one.
+  (* keep *) always_ff @(posedge core_clk) core_rst_cmd_n <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_load_n <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_result_n[0] <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_result_n[1] <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_return_n[0] <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_return_n[1] <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_return_n[2] <= core_rst_station_n;
+  (* keep *) always_ff @(posedge core_clk) core_rst_return_n[3] <= core_rst_station_n;
 
   // AHB SLAVE
   logic        fab_ready;
@@ -168,7 +181,7 @@ module bse_top (
 
   bse_cmd_core u_cmd_core (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_cmd_n),
     .fab_rst_n (fab_rst_n),
     .test_mode (test_mode),
     .request (request),
@@ -213,7 +226,7 @@ module bse_top (
 
   bse_top_load_station u_load_station (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_load_n),
     .rst_sync_n (core_rst_sync_n),
     .core_ready (core_ready),
     .core_loading (core_loading),
@@ -244,7 +257,7 @@ module bse_top (
     .WIDTH (65)
   ) u_result_station0 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_result_n[0]),
     .clear (1'b0),
     .in_valid (curve_res_valid),
     .in_ready (curve_res_ready),
@@ -258,7 +271,7 @@ module bse_top (
     .WIDTH (65)
   ) u_result_station1 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_result_n[1]),
     .clear (1'b0),
     .in_valid (result_middle_valid),
     .in_ready (result_middle_ready),
@@ -348,7 +361,7 @@ module bse_top (
 
   bse_return_station u_return_station0 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_return_n[0]),
     .tile_rt_valid (tile_rt_valid[0]),
     .tile_rt_last (tile_rt_last[0]),
     .tile_rt_data (tile_rt_data[0]),
@@ -361,7 +374,7 @@ module bse_top (
 
   bse_return_station u_return_station1 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_return_n[1]),
     .tile_rt_valid (tile_rt_valid[1]),
     .tile_rt_last (tile_rt_last[1]),
     .tile_rt_data (tile_rt_data[1]),
@@ -374,7 +387,7 @@ module bse_top (
 
   bse_return_station u_return_station2 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_return_n[2]),
     .tile_rt_valid (tile_rt_valid[2]),
     .tile_rt_last (tile_rt_last[2]),
     .tile_rt_data (tile_rt_data[2]),
@@ -387,7 +400,7 @@ module bse_top (
 
   bse_return_station u_return_station3 (
     .clk (core_clk),
-    .rst_n (core_rst_local_n),
+    .rst_n (core_rst_return_n[3]),
     .tile_rt_valid (tile_rt_valid[3]),
     .tile_rt_last (tile_rt_last[3]),
     .tile_rt_data (tile_rt_data[3]),
