@@ -224,6 +224,7 @@ dict for {unit input} $tap_inputs {
 }
 
 # A partition pin's feed ends 1.5 um outside the partition's edge.
+set pin_ends [dict create]
 foreach iterm $partition_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set box [[$iterm getInst] getBBox]
@@ -237,7 +238,41 @@ foreach iterm $partition_clock_pins {
     south {set y [expr {[$box yMin] - $margin}]}
     north {set y [expr {[$box yMax] + $margin}]}
   }
-  dict set ends [[$iterm getInst] getName] [list $iterm [list $x $y]]
+  dict set pin_ends [[$iterm getInst] getName] [list $iterm [list $x $y]]
+}
+
+# SPINE POINT
+
+# The four tiles are fed from one buffer at the foot of the channel between
+# the tile columns. Run 31 fed them by four long branches down that 2 um
+# channel, which were balanced on global routes, but detailed routing drew
+# the lower tiles' branches longer and clocked their registers 27 to 30 ps
+# after the upper tiles' at SS (23 ps at FF). Below the common point the four
+# branches are mirror images, so they stay balanced at every corner, and the
+# branch to the spine is balanced as one.
+set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
+set spine_xy [list [lindex $drop_xs 1] $spine_y]
+set spine_buffer [odb::dbInst_create $block $tap_master clock_spine]
+$spine_buffer setLocation [expr {round([lindex $spine_xy 0])}] [expr {round([lindex $spine_xy 1])}]
+$spine_buffer setPlacementStatus PLACED
+set spine_net [odb::dbNet_create $block clock_spine_net]
+$spine_net setSigType CLOCK
+[$spine_buffer findITerm Y] connect $spine_net
+dict set ends tiles [list [$spine_buffer findITerm A] $spine_xy]
+
+foreach {side pair} {west {u_tile0 u_tile2} east {u_tile1 u_tile3}} {
+  set pair_x [expr {([lindex [dict get $pin_ends [lindex $pair 0]] 1 0] + [lindex [dict get $pin_ends [lindex $pair 1]] 1 0]) / 2}]
+  set pair_net [add_buffer clock_spine_$side $tap_master $pair_x $spine_y $spine_net]
+  foreach tile $pair {
+    lassign [dict get $pin_ends $tile] iterm xy
+    $iterm connect [add_buffer clock_feed_${tile}_0 $tap_master {*}$xy $pair_net]
+  }
+}
+
+dict for {name end} $pin_ends {
+  if {$name ni $tiles} {
+    dict set ends $name $end
+  }
 }
 
 # Where each end leaves the trunk
@@ -293,6 +328,9 @@ estimate_parasitics -placement
 # its pin plus its own tree's latency. Every feed is slowed by buffers at its
 # end to the latest edge.
 proc edge {name} {
+  if {$name eq "tiles"} {
+    return [tcl::mathfunc::max {*}[lmap tile $::tiles {edge $tile}]]
+  }
   set inst [$::block findInst $name]
   if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
     set arrival [get_property [get_pins $name/core_clk] arrival_max_rise]
@@ -427,6 +465,9 @@ dict for {name end} $ends {
   dict set routed_edges $name [edge $name]
   lappend branch_lines [format "clock_branch %s routed_edge_ps %.1f step_ps %.1f feed_buffers %d" $name \
     [dict get $routed_edges $name] [dict get $step_delays $name] [llength [get_cells -quiet clock_feed_${name}_*]]]
+}
+foreach tile $tiles {
+  lappend branch_lines [format "clock_branch %s routed_edge_ps %.1f below clock_spine" $tile [edge $tile]]
 }
 puts [format "Clock tree: routed edges after the last round %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}[dict values $routed_edges]] [tcl::mathfunc::max {*}[dict values $routed_edges]]]
