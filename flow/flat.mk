@@ -22,7 +22,9 @@ flat_env = TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TOP_PARASITICS=$(TOP_
   CURVE_NETLIST=$(CURVE_NETLIST) CURVE_SPEF=$(CURVE_SPEF) FLAT_OUT=$(FLAT_DIR)
 
 # All four sessions run even when one fails, so that one make shows every
-# failure. The report then reads what they left and judges the slack. The
+# failure. The report then reads what they left and judges the slack. Each
+# session's run time goes to the report's log in FLAT_DIR and not into
+# FLAT_RUNS, so that the committed tables are the same from run to run. The
 # comparison with the results before the budget revision is written whenever
 # the report wrote its tables, which it also does on negative slack with
 # FLAT_BASELINE=1, and the report's verdict still decides the target.
@@ -95,48 +97,108 @@ flat-timing-cases:
 
 # LIBERTY AGAINST FLAT TIMING
 
-# One port of each group of u_tile1, timed flat in functional mode at the slow
-# corner, against the arcs of the tile's slow Liberty as the top reads it.
-COMPARED_PORTS := bc_data[0] bc_valid core_rst_n rt_credit scan_in[0] rt_data[0] rt_valid scan_out[0]
+# One port of each port group at every partition instance, timed flat and on
+# the partitions' Liberty as the top's sign-off reads them, and each port
+# group of bse_top against its own Liberty. Functional mode, SS for setup and
+# clock to output, FF for hold. Not compared: scan_en and test_mode, constant
+# in functional mode, the tiles' tile_id, tied at the top, and the top's two
+# resets, which have a max_delay bound and no clocked budget.
+TILE_COMPARED := bc_valid bc_kind[0] bc_tile[0] bc_addr[0] bc_data[0] rt_credit core_rst_n scan_in[0] \
+  rt_valid rt_last rt_data[0] scan_out[0]
+CURVE_COMPARED := cmd_valid cmd_op[0] cfg_first[0] cfg_count[0] cfg_tcount[0] cfg_ld_target[0] cfg_ld_tile[0] \
+  cfg_ld_addr[0] cfg_ld_beats[0] ld_valid ld_data[0] res_ready rt0_valid rt0_last rt0_data[0] rt1_valid rt1_last \
+  rt1_data[0] rt2_valid rt2_last rt2_data[0] rt3_valid rt3_last rt3_data[0] core_rst_n scan_in[0] bc_valid \
+  bc_kind[0] bc_tile[0] bc_addr[0] bc_data[0] ld_ready res_valid res_last res_data[0] rt0_credit rt1_credit \
+  rt2_credit rt3_credit sts_ready sts_running sts_loading sts_aborting sts_done[0] sts_errors[0] scan_out[0]
+TOP_COMPARED := ld_valid ld_data[0] ld_ready res_valid res_last res_data[0] res_ready ahb_hsel ahb_haddr[2] \
+  ahb_htrans[1] ahb_hwrite ahb_hsize[0] ahb_hwdata[0] ahb_hready ahb_hreadyout ahb_hrdata[0] ahb_hresp \
+  scan_in[0] scan_in[4] scan_out[0] scan_out[4]
+COMPARED_PINS := $(foreach inst,u_tile0 u_tile1 u_tile2 u_tile3,$(addprefix $(inst)/,$(TILE_COMPARED))) \
+  $(addprefix u_curve/,$(CURVE_COMPARED))
 COMPARE_DIR ?= $(BUILD)/liberty_vs_flat
-TILE_LIBERTY ?= views/bse_tile/bse_tile_slow.lib
+PARTITION_VIEWS ?= views
+TOP_VIEWS ?= $(BUILD)/bse_top/views
 LIBERTY_VS_FLAT ?= runs/liberty_vs_flat.csv
+# set_load on every output of constraints/bse_top.sdc, fF
+TOP_LOAD_FF := 10
 
+compare_libs = $(foreach corner,slow fast,$(PARTITION_VIEWS)/bse_tile/bse_tile_$(corner).lib \
+  $(PARTITION_VIEWS)/bse_curve/bse_curve_$(corner).lib)
+
+# All four sessions run even when one fails, so that one make shows every
+# failure.
 .PHONY: liberty-vs-flat
 liberty-vs-flat:
 	rm -rf $(COMPARE_DIR)
 	mkdir -p $(COMPARE_DIR)
-	$(flat_env) COMPARED_PORTS="$(COMPARED_PORTS)" COMPARE_OUT=$(COMPARE_DIR) \
-	  sta -no_init -exit -threads $(FLAT_THREADS) scripts/liberty_vs_flat.tcl > $(COMPARE_DIR)/session.log 2>&1 \
-	  || { grep "LIBERTY VS FLAT FAIL" $(COMPARE_DIR)/session.log || tail -5 $(COMPARE_DIR)/session.log; exit 1; }
-	tail -1 $(COMPARE_DIR)/session.log
-	python3 scripts/liberty_vs_flat.py --liberty $(TILE_LIBERTY) --spef $(TILE_SPEF) \
-	  --paths $(COMPARE_DIR)/paths.rpt --out $(LIBERTY_VS_FLAT)
+	failed=""; \
+	for view in flat liberty; do \
+	  for corner in slow fast; do \
+	    log=$(COMPARE_DIR)/$${view}_$$corner.log; \
+	    if $(flat_env) VIEW=$$view CORNER=$$corner PARTITION_PORTS="$(COMPARED_PINS)" TOP_PORTS="$(TOP_COMPARED)" \
+	        TILE_LIBERTY=$(PARTITION_VIEWS)/bse_tile/bse_tile_$$corner.lib \
+	        CURVE_LIBERTY=$(PARTITION_VIEWS)/bse_curve/bse_curve_$$corner.lib COMPARE_OUT=$(COMPARE_DIR) \
+	        sta -no_init -exit -threads $(FLAT_THREADS) scripts/liberty_vs_flat.tcl > $$log 2>&1; then \
+	      tail -1 $$log; \
+	    else \
+	      grep "LIBERTY VS FLAT FAIL" $$log || tail -5 $$log; \
+	      failed="$$failed $${view}_$$corner"; \
+	    fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "LIBERTY VS FLAT FAIL: sessions$$failed did not finish, logs in $(COMPARE_DIR)"; exit 1; fi
+	python3 scripts/liberty_vs_flat.py --reports $(COMPARE_DIR) --partition-ports "$(COMPARED_PINS)" \
+	  --top-ports "$(TOP_COMPARED)" --partition-liberty $(compare_libs) --top-slow $(TOP_VIEWS)/bse_top_slow.lib \
+	  --top-fast $(TOP_VIEWS)/bse_top_fast.lib --top-load $(TOP_LOAD_FF) --sdc constraints/bse_top.sdc --out $(LIBERTY_VS_FLAT)
 
-# Each case must fail. A case that passes fails this target.
+# The first case must pass and every other must fail.
 COMPARE_CASES := tests/cases/liberty_vs_flat
 COMPARE_CASES_OUT ?= $(BUILD)/liberty_vs_flat_cases
+case_compare = python3 scripts/liberty_vs_flat.py --partition-ports u_tile1/rt_credit --top-ports ld_valid \
+  --partition-liberty $(COMPARE_CASES)/pass/top_slow.lib --top-slow $(COMPARE_CASES)/pass/top_slow.lib \
+  --top-load $(TOP_LOAD_FF) --sdc constraints/bse_top.sdc
 
 .PHONY: liberty-vs-flat-cases
 liberty-vs-flat-cases:
 	rm -rf $(COMPARE_CASES_OUT)
 	mkdir -p $(COMPARE_CASES_OUT)
-	@echo "case no_setup_arc: a Liberty whose rt_credit has a hold arc only"
-	! python3 scripts/liberty_vs_flat.py --liberty $(COMPARE_CASES)/no_setup_arc.lib --spef $(COMPARE_CASES)/capacitance_unit.txt \
-	  --paths $(COMPARE_CASES)/rt_credit_rise.rpt --out $(COMPARE_CASES_OUT)/no_setup_arc.csv > $(COMPARE_CASES_OUT)/no_setup_arc.log 2>&1
-	cat $(COMPARE_CASES_OUT)/no_setup_arc.log
-	grep -q "^LIBERTY VS FLAT FAIL: rt_credit has 0 setup_rising arcs" $(COMPARE_CASES_OUT)/no_setup_arc.log
-	test ! -e $(COMPARE_CASES_OUT)/no_setup_arc.csv
+	@echo "case pass: both views agree at every arc"
+	$(case_compare) --reports $(COMPARE_CASES)/pass --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
+	  --out $(COMPARE_CASES_OUT)/pass.csv > $(COMPARE_CASES_OUT)/pass.log 2>&1
+	grep -q "^LIBERTY VS FLAT PASS: 8 arcs" $(COMPARE_CASES_OUT)/pass.log
+	@echo "case optimistic: a setup arc 10 ps better in the Liberty than flat"
+	! $(case_compare) --reports $(COMPARE_CASES)/optimistic --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
+	  --out $(COMPARE_CASES_OUT)/optimistic.csv > $(COMPARE_CASES_OUT)/optimistic.log 2>&1
+	cat $(COMPARE_CASES_OUT)/optimistic.log
+	grep -q "^LIBERTY VS FLAT FAIL: u_tile1/rt_credit setup rise at the slow corner flatters flat timing by 10.0 ps" \
+	  $(COMPARE_CASES_OUT)/optimistic.log
+	@echo "case no_hold_arc: a top Liberty whose ld_valid has a setup arc only"
+	! $(case_compare) --reports $(COMPARE_CASES)/pass --top-fast $(COMPARE_CASES)/no_hold_arc.lib \
+	  --out $(COMPARE_CASES_OUT)/no_hold_arc.csv > $(COMPARE_CASES_OUT)/no_hold_arc.log 2>&1
+	cat $(COMPARE_CASES_OUT)/no_hold_arc.log
+	grep -q "^LIBERTY VS FLAT FAIL: ld_valid has 0 hold_rising arcs from core_clk" $(COMPARE_CASES_OUT)/no_hold_arc.log
+	test ! -e $(COMPARE_CASES_OUT)/no_hold_arc.csv
 	@echo "case unread_line: a path report with a line that the script does not know"
-	! python3 scripts/liberty_vs_flat.py --liberty $(COMPARE_CASES)/no_setup_arc.lib --spef $(COMPARE_CASES)/capacitance_unit.txt \
-	  --paths $(COMPARE_CASES)/unread_line.rpt --out $(COMPARE_CASES_OUT)/unread_line.csv > $(COMPARE_CASES_OUT)/unread_line.log 2>&1
+	! $(case_compare) --reports $(COMPARE_CASES)/unread_line --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
+	  --out $(COMPARE_CASES_OUT)/unread_line.csv > $(COMPARE_CASES_OUT)/unread_line.log 2>&1
 	cat $(COMPARE_CASES_OUT)/unread_line.log
-	grep -q "^LIBERTY VS FLAT FAIL: rt_credit rise: cannot read the line" $(COMPARE_CASES_OUT)/unread_line.log
+	grep -q "^LIBERTY VS FLAT FAIL: .*rt_credit rise: cannot read the line" $(COMPARE_CASES_OUT)/unread_line.log
 	test ! -e $(COMPARE_CASES_OUT)/unread_line.csv
+	@echo "case missing_section: a Liberty view report without one arc"
+	! $(case_compare) --reports $(COMPARE_CASES)/missing_section --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
+	  --out $(COMPARE_CASES_OUT)/missing_section.csv > $(COMPARE_CASES_OUT)/missing_section.log 2>&1
+	cat $(COMPARE_CASES_OUT)/missing_section.log
+	grep -q "^LIBERTY VS FLAT FAIL: u_tile1/rt_credit fall .* is missing from the liberty report" \
+	  $(COMPARE_CASES_OUT)/missing_section.log
+	test ! -e $(COMPARE_CASES_OUT)/missing_section.csv
+	@echo "case missing_liberty: a top fast Liberty that does not exist"
+	! $(case_compare) --reports $(COMPARE_CASES)/pass --top-fast $(COMPARE_CASES)/missing.lib \
+	  --out $(COMPARE_CASES_OUT)/missing_liberty.csv > $(COMPARE_CASES_OUT)/missing_liberty.log 2>&1
+	grep -q "^LIBERTY VS FLAT FAIL: cannot read .*missing.lib" $(COMPARE_CASES_OUT)/missing_liberty.log
 	@echo "case missing_spef: a session whose top SPEF does not exist"
 	! TOP_NETLIST=$(FLAT_CASES)/empty.v TOP_SPEF=$(COMPARE_CASES)/missing.spef TILE_NETLIST=$(FLAT_CASES)/empty.v \
 	  TILE_SPEF=$(FLAT_CASES)/empty.spef CURVE_NETLIST=$(FLAT_CASES)/empty.v CURVE_SPEF=$(FLAT_CASES)/empty.spef \
-	  COMPARED_PORTS="$(COMPARED_PORTS)" COMPARE_OUT=$(COMPARE_CASES_OUT)/missing_spef \
+	  VIEW=flat CORNER=slow PARTITION_PORTS=u_tile1/rt_credit TOP_PORTS=ld_valid COMPARE_OUT=$(COMPARE_CASES_OUT)/missing_spef \
 	  sta -no_init -exit scripts/liberty_vs_flat.tcl > $(COMPARE_CASES_OUT)/missing_spef.log 2>&1
 	grep "LIBERTY VS FLAT FAIL: cannot read .*missing.spef" $(COMPARE_CASES_OUT)/missing_spef.log
-	@echo "every case failed as it should"
+	@echo "every case failed as it should, and the passing case passed"

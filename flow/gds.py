@@ -78,5 +78,8 @@ for cell in streamed.top_cells():
 
 if errors:
     sys.exit(f"ERROR: {errors} problems, {out_file} not written")
-streamed.write(out_file)
+# Without dates, a rebuild from the same database streams the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(out_file, save_options)
 print(f"Wrote {out_file}: {sum(1 for _ in streamed.each_cell())} cells")

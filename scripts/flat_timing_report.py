@@ -199,11 +199,11 @@ def write_outputs(sessions, out):
                 writer.writerow([clock, instance, sinks, mode, corner, *figures])
 
     lines = [origin, ""]
-    lines.append(f"{'mode':6} {'corner':6} {'top wires':10} {'setup ps':>9} {'hold ps':>9} {'seconds':>8}")
+    lines.append(f"{'mode':6} {'corner':6} {'top wires':10} {'setup ps':>9} {'hold ps':>9}")
     for (mode, corner), session in sessions.items():
         summary = session["summary"]
         lines.append(f"{mode:6} {corner:6} {summary['top_parasitics']:10} {summary['setup_worst_ps']:9.1f} "
-                     f"{summary['hold_worst_ps']:9.1f} {summary['total_seconds']:>8}")
+                     f"{summary['hold_worst_ps']:9.1f}")
     lines += ["", "Worst slack by instance (ps): data ports, then every path under its clock port"]
     lines.append(f"{'mode':6} {'corner':6} {'instance':8} {'port setup':>11} {'port hold':>10} "
                  f"{'clock setup':>12} {'clock hold':>11}")
@@ -245,7 +245,7 @@ def main():
     for (mode, corner), session in sessions.items():
         summary = session["summary"]
         print(f"{mode} {corner}: setup {summary['setup_worst_ps']:.1f} ps, hold {summary['hold_worst_ps']:.1f} ps, "
-              f"top wires {summary['top_parasitics']}")
+              f"top wires {summary['top_parasitics']}, {summary['total_seconds']} s")
 
     found = misses(sessions)
     if not found or args.baseline:
