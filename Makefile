@@ -99,7 +99,7 @@ $(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_pdn.odb $$(call level_views,$$*) F
 	$(call update_stamp,flow/global_place.tcl $(common) $< $(call sdc_file,$*) $(call level_views,$*),checks $(CHECKS))
 
 $(BUILD)/%/5_place.stamp: $(BUILD)/%/4_global_place.odb FORCE
-	$(call update_stamp,flow/place.tcl flow/scan_swap.tcl $(common) $< $(call sdc_file,$*) $(call level_views,$*))
+	$(call update_stamp,flow/place.tcl flow/scan_swap.tcl flow/spares.tcl $(common) $< $(call sdc_file,$*) $(call level_views,$*))
 
 $(BUILD)/pictures/%_place.stamp: $(BUILD)/%/5_place.odb FORCE
 	$(call update_stamp,flow/picture.py $(BUILD)/$*/5_place.def)

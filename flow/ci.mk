@@ -11,7 +11,7 @@ ci:
 	signoff run signoff/bse_top.toml --only mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/bse_top.mutants_coverage
 	python3 -m model.test_model
 	$(MAKE) xcheck check-frozen-cases
-	$(MAKE) reset-bypass-sim reset-loss-check check-internal
+	$(MAKE) reset-bypass-sim reset-loss-check check-internal check-spares-cases liberty-vs-flat-cases
 	$(MAKE) ci-global-place bse_curve-synth bse_top-synth
 	signoff run signoff/bse_tile.toml --early $(BUILD)/bse_tile/4_global_place.odb -j $(THREADS)
 	signoff run signoff/bse_curve.toml --early $(BUILD)/bse_curve/1_synth.v -j $(THREADS)

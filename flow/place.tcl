@@ -19,6 +19,11 @@ foreach region [$block getRegions] {
 # SCAN FLOPS
 
 source $flow_dir/scan_swap.tcl
+
+# SPARE CELLS
+
+# Spares come after the swap, so their flops stay plain and off the chains.
+source $flow_dir/spares.tcl
 estimate_parasitics -placement
 
 # REPAIR
@@ -58,6 +63,9 @@ set cells 0
 set logic_cells 0
 set flops 0
 set slvt_cells 0
+set spare_modules 0
+set spare_cells 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -67,6 +75,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    if {[string match TIELO* $name]} {
+      incr spare_modules
+    }
+    continue
+  }
   incr cells
   if {![regexp {^(BUF|TIE|TAPCELL)} $name]} {
     incr logic_cells
@@ -88,10 +104,13 @@ puts $file [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area
 puts $file [format "cell_area_um2 %.1f" $cell_area]
 puts $file [format "macro_area_um2 %.1f" $macro_area]
 puts $file [format "core_area_um2 %.1f" $core_area]
-puts $file "cells $cells"
+puts $file "cells_without_spares $cells"
 puts $file "cells_without_buffers_ties_taps $logic_cells"
 puts $file "scan_flops $flops"
 puts $file [format "slvt_pct %.1f" [expr {100.0 * $slvt_cells / $cells}]]
+puts $file "spare_modules $spare_modules"
+puts $file "spare_cells $spare_cells"
+puts $file [format "spare_area_um2 %.1f" $spare_area]
 
 report_checks -path_delay max -scenes slow -group_path_count 20 -format summary > $paths
 report_checks -path_delay max -scenes slow -fields {slew cap fanout} -digits 1 >> $paths

@@ -68,9 +68,10 @@ proc along_and_away {x y} {
   }
 }
 
+# Spare flops stay off the chains, since a metal-only change may take them.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     lappend flops [list $inst {*}[along_and_away {*}[centre $inst]]]
   }
 }

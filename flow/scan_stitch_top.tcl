@@ -47,9 +47,10 @@ proc clock_port {flop} {
   return ""
 }
 
+# Spare flops stay off the chains, since a metal-only change may take them.
 set domain_flops [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set port [clock_port $inst]

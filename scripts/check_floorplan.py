@@ -338,6 +338,11 @@ def is_scan_flop(master):
     return master.getName().startswith("SDF")
 
 
+# Spare flops wait for a metal-only change, so they are on no chain.
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def scan_twin(database, master):
     match = re.fullmatch(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", master.getName())
     return match and database.findMaster(f"SDFHx{match[1]}_ASAP7_75t_{match[2]}")
@@ -416,7 +421,7 @@ def trace_chain(block, index):
 def check_scan(report, block, level, stage):
     database = block.getDataBase()
     insts = list(block.getInsts())
-    flops = [inst for inst in insts if is_flop(inst.getMaster())]
+    flops = [inst for inst in insts if is_flop(inst.getMaster()) and not is_spare(inst)]
     gates = [inst for inst in insts if inst.getMaster().getName().startswith("ICG")]
     enabled = enable_loads(block)
     loose = [inst.getName() for inst in gates if (inst.getName(), "SE") not in enabled]
