@@ -142,3 +142,61 @@ From run 26 the branches to the spine go down the nearer channel beside a tile c
      - 311.0
 
 The mean arrivals came 12 to 40 ps earlier at SS and 15 to 56 ps earlier at FF, but their spread grew from 19.8 to 35.6 ps at SS: the lower tiles arrive 26 to 29 ps after the upper ones. The balancing adds delay buffers to each branch on globally routed wires at SS only; why the lower tiles come out later on extracted wires has not been traced. Flat timing of run 28 passes with that skew (hold +2.1 ps at FF at ``u_tile0``); balancing the lower tiles against the upper ones on extracted wires is open.
+
+Common point at the spine (release 1.1)
+---------------------------------------
+
+We traced the lower tiles' lateness on run 31's extracted wires, buffer by buffer along each tile's branch at SS (arrival at each input, ps, and the slew there)::
+
+    branch    feed_0 in   feed_1 in (slew)   feed_1 out   feed_4 out (tile pin)
+    u_tile0   123.9       176.1 (75.0)       206.9        295.8
+    u_tile1   123.4       170.8 (56.7)       199.9        297.1
+    u_tile2   124.0       190.0 (115.5)      226.0        323.6
+    u_tile3   122.9       196.7 (141.6)      234.6        328.3
+
+Every tile's branch left the trunk beside the same point of the north channel and ran 122 um down the 2 um channel between the tile columns to a buffer at its foot, four wires side by side. The branches were balanced on global routes, where the four wires came out alike, but detailed routing drew the lower tiles' two wires longer. Their foot buffers saw 116 and 142 ps of slew instead of 57 and 75 ps, and the lower tiles' pins were reached 27 to 31 ps later at SS and 22 to 26 ps later at FF. The tiles' own trees are the same database, so the gap came out of the top's feed alone.
+
+The tiles now share one branch down the channel, to a buffer ``clock_spine`` at its foot, which feeds two buffers in the spine, one between each pair of tiles (``u_tile0`` above ``u_tile2``, ``u_tile1`` above ``u_tile3``), and each of those feeds a buffer 1.5 um outside each tile's pin. Below ``clock_spine`` the four branches are mirror images, so they need no balancing against each other at any corner, and the branch to the spine is balanced against the top's taps and the curve partition as one (``clock_branch tiles`` in ``6_1_cts.rpt``, with a line for each tile).
+
+A trial on run 31's placement and partitions (the tree stage and every later stage of the top, routed and finished, then flat timing) gave the tiles' mean register arrivals within 0.7 ps of each other at both corners:
+
+.. list-table:: Mean register arrival after the pin, ps, flat timing (run 31; spine trial on run 31's placement)
+   :header-rows: 1
+
+   * - Instance
+     - SS run 31
+     - SS trial
+     - FF run 31
+     - FF trial
+   * - top
+     - 518.6
+     - 531.9
+     - 302.3
+     - 310.3
+   * - ``u_curve``
+     - 537.0
+     - 533.1
+     - 317.2
+     - 316.0
+   * - ``u_tile0``
+     - 501.6
+     - 522.3
+     - 286.6
+     - 303.7
+   * - ``u_tile1``
+     - 502.8
+     - 522.8
+     - 286.2
+     - 304.3
+   * - ``u_tile2``
+     - 528.4
+     - 522.1
+     - 307.6
+     - 303.6
+   * - ``u_tile3``
+     - 532.6
+     - 522.8
+     - 311.5
+     - 304.3
+
+The trial's flat timing gave setup +12.5 ps and hold +1.1 ps, and the top's own final report +11.7 ps and +6.0 ps.
