@@ -388,7 +388,13 @@ puts [format "Clock tree: edges before balancing %.1f to %.1f ps" [tcl::mathfunc
 # skid's inputs at -17.2 ps, so the station's branch is made 25 ps later than
 # the rest. Its only other paths go to the curve partition's ld_* pins, which
 # had over 500 ps of slack.
-set offsets [dict create load_station 25.0]
+#
+# The second result station takes res_ready straight from its pin into the
+# enables of its 65 data flops in the same way. With the tiles fed from the
+# spine, a trial put that path at -23.3 ps after routing (+11.7 ps on run 31's
+# placement), so that branch is made 40 ps later too. Its other paths had
+# +84.7 ps (res_valid) and +179.5 ps (to the first station) in that trial.
+set offsets [dict create load_station 25.0 result_station1 40.0]
 proc offset {name} {
   return [expr {[dict exists $::offsets $name] ? [dict get $::offsets $name] : 0.0}]
 }
