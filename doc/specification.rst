@@ -463,3 +463,117 @@ Scan
 ----
 
 Scan is full and muxed-D, with the ``core_clk`` and ``fab_clk`` domains in separate chains and no chain ending on a synchronizer's first stage. Each partition has four chains. At the top, core chain k runs from ``scan_in[k]`` through the curve partition and the tiles in the order ``u_tile0``, ``u_tile1``, ``u_tile3``, ``u_tile2``, so that the chains pass between neighbouring tiles and stay out of the spine, and then through a quarter of the top's own core flops to ``scan_out[k]``. The long way from ``u_tile2`` round the curve partition to the west edge thus ends on a flop's scan input, where it has a full core cycle in functional mode and 10 ns in shift mode, rather than on ``scan_out[k]`` with its 300 ps output budget. Chain 4 holds the fabric domain. No chain ends on a synchronizer's first stage or on a flop that samples a port.
+
+Spare cells
+-----------
+
+Every level carries spare modules for metal-only changes. A module is twelve LVT cells in one row, 4.59 um wide and 1.24 um2 in area. Its own TIELO and TIEHI hold every input, low and high in turn, so that both tie nets reach every gate of more than one input and the module stays together through legalization. Outputs are left open. Every cell but the flop is dont_touch, so repair leaves them alone. The flop must stay free, because the tree builder stops on a dont_touch sink (ODB-0370). Its clock pin is on ``core_clk``, so the partitions' register trees and the top's unit taps take it like any other flop. It is a plain DFFHQN, added after the scan swap and kept off every chain by name, so a change can take it without breaking a chain.
+
+.. list-table:: Spare module
+   :header-rows: 1
+
+   * - Instance suffix
+     - Master
+     - Inputs
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_L``
+     - ``A``
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - ``A``, ``B``
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - ``A``, ``B``
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B``
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - ``A1``, ``A2``, ``B``
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - ``A``, ``B``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``A``
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``, a mux with one inverter for the select
+     - ``A1``, ``A2``, ``B1``, ``B2``
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - ``D`` tied, ``CLK`` on the clock tree
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - none
+
+Every point of a level's standard-cell rows must have a spare of every kind within 25 um in the partitions and within 40 um at the top, measured as Manhattan distance to the cell's centre. ``make check-spares`` holds the final layouts to this.
+
+The modules are inserted at placement, after the scan swap and before repair and legalization (flow/spares.tcl). They stand on a diamond grid, the points (i p, j p) with i + j even, whose cells are diamonds of Manhattan radius p. We use p = 18 um in the partitions and 29 um at the top, which leaves 7 and 11 um for the module's own width and for legalization. A grid point moves to the nearest row point within p/2 that lies on a row of at least 8 um and 3 um from its ends, or is dropped. Every row point that is then still farther than p from all modules gets one more module, at the row point within p that reaches the most uncovered points. Rows exist only where cells can go, so in the tile the modules stand around the SRAMs, among the pipe, accumulator and port flops, and at the top in the west strip, the north channel, the spine and the channels. The short rows beside the macros call for about as many fill modules as the grid itself.
+
+.. list-table:: Spares per level
+   :header-rows: 1
+
+   * - Level
+     - Modules (grid and fill)
+     - Cells
+     - Area (um2)
+     - Share of the core
+     - Worst distance, final layout
+     - Source
+   * - ``bse_tile``
+     - 38 (19 and 19)
+     - 456
+     - 47.1
+     - 0.38%
+     - 20.6 um (``tielo``)
+     - run 32
+   * - ``bse_curve``
+     - 33 (17 and 16)
+     - 396
+     - 40.9
+     - 0.42%
+     - 20.3 um (``tielo``)
+     - run 32
+   * - ``bse_top``
+     - 27 (15 and 12)
+     - 324
+     - 33.5
+     - 0.05%
+     - 31.1 um at placement (``flop``, ``tielo``)
+     - placement trial
+
+Run 32 is ``make bse_tile-backend bse_curve-backend`` of commit 42836a4 with the spare cells added. Its curve partition was placed with an earlier version of flow/spares.tcl, which differs only in where a fill module goes when no long row is in reach, and gives the same 33 modules. The placement trial ran the top's placement stage, stitching and tree on run 31's global placement and partition views, and stopped after the tree. Every one of its 27 spare flops joined the nearest unit tap. Its tree stage ended at +0.7 ps of setup against +24.4 ps in run 31, on the ``ld_valid`` path into the load station's skid, and its highest clock-pin slew, 60.7 ps against 25.4 ps, was at a spare flop far from its tap. Whether the spares cause that loss is not known, and the top has not been routed with spares.
+
+.. list-table:: Utilization and slack with the spares (flow reports, setup at SS and hold at FF)
+   :header-rows: 1
+
+   * - Level
+     - Placement, run 32
+     - Placement, run 31
+     - Routed, run 32
+     - Routed, run 31
+     - Setup slack at placement
+     - Setup slack, final
+     - Hold slack at FF, final
+   * - ``bse_tile``
+     - 54.3%
+     - 53.9%
+     - 56.2%
+     - 55.7%
+     - +6.6 ps (+0.6 ps in run 31)
+     - +18.3 ps (+20.2 ps in run 31)
+     - +4.9 ps (+5.6 ps in run 31)
+   * - ``bse_curve``
+     - 54.3%
+     - 53.8%
+     - 56.3%
+     - 55.8%
+     - -3.5 ps (-3.3 ps in run 31)
+     - +11.3 ps (+12.5 ps in run 31)
+     - +7.4 ps (+6.3 ps in run 31)
+
+The spares add 0.4 points of utilization in each partition. The rest of the rise at the routed stage is repair and hold buffers, which vary from one placement to the next.
+
+The tile's sign-off run on run 32 passes every check but ``rebuilt``, whose committed Liberty views differ from the rebuilt tile's (527 entries at SS, starting with the pin capacitance of ``bc_valid``), with +18.3 ps of setup and +4.9 ps of hold. Equivalence, gate simulation, placement and routing pass with the spares in the netlist. ``make check-spares`` passes on both partitions of run 32, and ``make check-spares-selftest`` fails the tile once its middle 93 spares are removed.
+
+The spares change the tile's database, so a tile built with them no longer matches the frozen record (runs/frozen_tile.csv) or the committed views in views/bse_tile/ until both are renewed and the top is built again on that tile.

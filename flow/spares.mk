@@ -1,8 +1,3 @@
-# PLACEMENT STAMP
-
-# place.tcl sources spares.tcl, so the placement stamp hashes it too.
-$(BUILD)/%/5_place.stamp: private common := flow/common.tcl flow/spares.tcl
-
 # SPARE CELLS
 
 # Every point of a level's rows must have a spare of each kind within reach,

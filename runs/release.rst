@@ -1,12 +1,45 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 is the commit that carries this file's last change, on top of run 31. Every level is signed off: ``make signoff`` from a clean checkout ends MAKE SIGNOFF PASS, and ``signoff run --release`` gives SIGNOFF PASS at ``bse_tile``, ``bse_curve`` and ``bse_top``.
+Release 1.0
+-----------
+
+Release 1.0 is commit d1c27a2, on run 31. Every level is signed off: ``make signoff`` from a clean checkout ends MAKE SIGNOFF PASS, and ``signoff run --release`` gives SIGNOFF PASS at ``bse_tile``, ``bse_curve`` and ``bse_top``.
 
 Release 1.0 was first cut at commit 33e3c12 on run 28, with the top's electrical check open on three pins. The cause was the top's post-route repair, which ran without the dont-use list (runs/top_backend.rst, runs 29 and 30). The release was cut again on run 31 once that was fixed.
 
+The frozen tile database of release 1.0, which release 1.1 replaces, had these checksums (runs/frozen_tile.csv at commit d1c27a2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - File
+     - sha256
+     - Size
+   * - netlist
+     - ``build/bse_tile/6_final.v``
+     - 72166a75809f96743a46c5eaed478f5979fdf2d6757a4729cd5b6206415ab0a7
+     - 2,996,373 bytes
+   * - gds
+     - ``build/bse_tile/6_final.gds``
+     - d6178e33294da9efc75d6a983dfc795d1f35b3600dc0d6d8f81eae9e0c3b14cb
+     - 43,025,174 bytes
+   * - gds_geometry
+     - ``build/bse_tile/6_final.gds``
+     - 3762f468b1deb82de08a36b79f2ae31e57209775f5a07689fc089065c53560ea
+     - 10,258,635 shapes
+   * - lef
+     - ``build/bse_tile/views/bse_tile.lef``
+     - e7cc3fc48b86ef3bc08aa4fae030954d35b1d93a5df15c9433e6a71daefc13cf
+     - 21,487 bytes
+   * - sdc
+     - ``constraints/bse_tile.sdc``
+     - 3fc0681a2b3abfeb55f4d4093b34566c66f4a44235b3cb8023bb3eb5bd6cfb41
+     - 3,060 bytes
+
 Run 31: make signoff from a clean checkout
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 31 began on a fresh clone with ``build/`` linked to an empty folder and ``THREADS=8``, the thread count of every build in runs/. The partitions and the top up to detailed routing were built at commit cc901c2, and the top's finish stage and everything after it at commit d251a4e. No input of an earlier stage changed between the two commits. It took five make calls in three steps on the one build folder:
 
@@ -71,7 +104,7 @@ From the clean checkout to the verdict took 5 h 05 min 37 s of wall time (05:16:
      -
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/<level>.toml --release`` ran on run 31's databases at commit d251a4e, each with a folder of its own, beside call 3: the partitions from 08:24 to 09:12, while the top's finish stage ran, and the top from 09:25 to 09:59, once its GDS was written.
 
@@ -88,12 +121,12 @@ Release bars
      - SIGNOFF PASS, 29 passed
 
 Views
------
+~~~~~
 
 ``make handoff`` ran on run 31's build folder at commit d251a4e from 09:29 to 09:36, beside call 3's sign-off runs. It ran no stage again and wrote the top's views (LEF, Liberty and SPEF for each corner), the SDC of each mode at every level and the copies of the GDS and netlists: 33 views, listed with their sizes, checksums, commit and stage stamps in runs/views_manifest.csv. The partitions' LEF and Liberty in it equal the committed ones in views/, and the ``rebuilt`` check of both partition runs passes. The top's Liberty models, written one corner a session, read +7.0 ps of setup at SS and +5.9 ps of hold at FF.
 
 Report excerpts
----------------
+~~~~~~~~~~~~~~~
 
 Worst setup at SS and hold at FF per level and mode, and the drop per rail, from run 31's sign-off reports. The drop per layer of the top's grid, which run 31 keeps, is in runs/top_power.rst::
 
@@ -117,7 +150,7 @@ Worst setup at SS and hold at FF per level and mode, and the drop per rail, from
     bse_top    drop/VSS         1.242 % (at most 2), 8.69 mV at u_tile3 (232.218, 59.427)
 
 Run 28: the first cut
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Run 28 began on a fresh clone with ``build/`` linked to an empty folder, ``THREADS=8`` (the thread count of every build in runs/), with the partitions at commit 4abb1a8. Their inputs are the same at commits 867a079 and 3c40179, so no partition stage ran again after the checkout moved on; the top was built at 3c40179. It took four make calls on the one build folder:
 
@@ -187,7 +220,7 @@ From the clean checkout to the verdict took 4 h 47 min of wall time (23:21 to 04
      -
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/<level>.toml --release`` ran on run 28's databases, each with a folder of its own:
 

@@ -326,3 +326,33 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      -
      - runs/release.rst, runs/signoff.csv
+   * - 32
+     - ``bse_tile``, ``bse_curve``
+     - routed, with spare cells (``make bse_tile-backend bse_curve-backend`` on commit 42836a4 with the spares added); the curve partition with an earlier version of the spare grid
+     - +18.3 (tile), +11.3 (curve)
+     - 0
+     - +4.9, +7.4
+     - 0
+     - 0
+     - 3,934.3, 3,015.3
+     - doc/specification.rst (Spare cells)
+   * - 33
+     - ``bse_top``
+     - tree stage to finish on run 31's scan-stitched database and partitions, tiles fed from one point at the spine
+     - +11.7
+     - 0
+     - +6.0
+     - 0
+     - 0 router markers
+     - 1,249.2
+     - `top_clock.rst`
+   * - 34
+     - ``bse_top``
+     - synthesis to finish with a local reset copy per unit and the spine point, on run 31's partitions
+     - -23.3
+     - -1,528.6
+     - +5.5
+     - 0
+     - 0 router markers
+     - 1,229.3
+     - `top_clock.rst`

@@ -158,9 +158,9 @@ Every tile's branch left the trunk beside the same point of the north channel an
 
 The tiles now share one branch down the channel, to a buffer ``clock_spine`` at its foot, which feeds two buffers in the spine, one between each pair of tiles (``u_tile0`` above ``u_tile2``, ``u_tile1`` above ``u_tile3``), and each of those feeds a buffer 1.5 um outside each tile's pin. Below ``clock_spine`` the four branches are mirror images, so they need no balancing against each other at any corner, and the branch to the spine is balanced against the top's taps and the curve partition as one (``clock_branch tiles`` in ``6_1_cts.rpt``, with a line for each tile).
 
-A trial on run 31's placement and partitions (the tree stage and every later stage of the top, routed and finished, then flat timing) gave the tiles' mean register arrivals within 0.7 ps of each other at both corners:
+A trial on run 31's placement and partitions (run 33: the tree stage and every later stage of the top, routed and finished, then flat timing) gave the tiles' mean register arrivals within 0.7 ps of each other at both corners:
 
-.. list-table:: Mean register arrival after the pin, ps, flat timing (run 31; spine trial on run 31's placement)
+.. list-table:: Mean register arrival after the pin, ps, flat timing (run 31; run 33, the spine trial on run 31's placement)
    :header-rows: 1
 
    * - Instance
@@ -200,3 +200,15 @@ A trial on run 31's placement and partitions (the tree stage and every later sta
      - 304.3
 
 The trial's flat timing gave setup +12.5 ps and hold +1.1 ps, and the top's own final report +11.7 ps and +6.0 ps.
+
+The second trial (run 34) built the top from synthesis with a local reset register per unit and the spine point, on run 31's partitions. Every local reset copy came out at +235 ps or more. The top's worst path moved to ``res_ready`` into the second result station's data flops, at -23.3 ps after routing (TNS -1.53 ns, all at that station), where run 33 had +11.7 ps on the same path::
+
+    Startpoint: res_ready (input port clocked by core_clk)
+    Endpoint: u_result_station1.out_data[54]$_SDFFE_PN0P_
+                          552.7  552.7   clock network delay (propagated)
+                          355.0  907.7 ^ input external delay
+                                1325.0   data arrival time
+                          466.0 1355.0   clock network delay (propagated)
+                                 -23.3   slack (VIOLATED)
+
+The station takes ``res_ready`` from its pin into the enables of its 65 data flops, as the load station's skid takes ``ld_valid``, and the port's budget counts from the register nearest the mean clock arrival. The branch balancing on global routes leaves each edge some 20 ps either way, which this path cannot carry. The station's other paths had +84.7 ps (``res_valid``) and +179.5 ps (to the first station), so its branch is now made 40 ps later than the rest, as the load station's is by 25 ps.
