@@ -214,6 +214,25 @@ proc keep_crossings {kept} {
   }
 }
 
+# repair_design stops the session (RSZ-3006) when it must put a buffer in
+# front of a kept repeater, which the release 1.1 run met at the tree stage
+# on tile3_scan_out[2]. The kept repeaters are released while it runs and
+# kept again after. repair_design removes no buffer, and the channel pieces
+# stay kept, so every cut stands.
+proc repair_design_crossings {args} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [string match crossing* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend released $inst
+    }
+  }
+  repair_design {*}$args
+  foreach inst $released {
+    $inst setDoNotTouch 1
+  }
+}
+
 # LEFTOVER SLEW ON CHANNEL ROUTES
 #
 # Between the spine and the north channel a wire can only go by one of the

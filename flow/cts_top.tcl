@@ -623,7 +623,7 @@ report_clock_skew -hold -scenes fast
 # Run 24 met the slew limit on estimated wires and broke it on extracted ones
 # by up to 0.11 ns on straight spine wires of 160 um from the curve's pins,
 # so the top repairs with a fifth of each limit to spare.
-repair_design -verbose -slew_margin 20 -cap_margin 20
+repair_design_crossings -verbose -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -verbose -repair_tns 100 -setup_margin 20
 estimate_parasitics -placement
@@ -645,7 +645,7 @@ if {$crossings_cut > $cut_before} {
   global_connect
   keep_crossings $late_kept
   estimate_parasitics -placement
-  repair_design -verbose -slew_margin 20 -cap_margin 20
+  repair_design_crossings -verbose -slew_margin 20 -cap_margin 20
   detailed_placement
   check_placement -verbose
   global_connect

@@ -37,7 +37,8 @@ if {[sta::worst_slack -min] < $hold_floor || $slew_pins > 0 || $cap_pins > 0} {
   }
 
   global_route -start_incremental
-  repair_design -verbose
+  source $flow_dir/crossings_top.tcl
+  repair_design_crossings -verbose
   repair_timing -hold -verbose -hold_margin [expr {2 * $hold_floor}]
 
   # repair_timing can leave an endpoint it will not touch (RSZ-0064, seen on
@@ -52,7 +53,6 @@ if {[sta::worst_slack -min] < $hold_floor || $slew_pins > 0 || $cap_pins > 0} {
 
   # A buffer that the repair drew across the curve partition is cut round it
   # like the crossings at the tree (crossings_top.tcl).
-  source $flow_dir/crossings_top.tcl
   set eco_kept [cut_crossings crossing_eco]
 
   set changed {}

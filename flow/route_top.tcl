@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
 
-repair_design -verbose -slew_margin 20 -cap_margin 20
+repair_design_crossings -verbose -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -53,7 +53,7 @@ global_connect
 keep_crossings $late_kept
 estimate_parasitics -global_routing
 if {$crossings_cut > $cut_before} {
-  repair_design -verbose -slew_margin 20 -cap_margin 20
+  repair_design_crossings -verbose -slew_margin 20 -cap_margin 20
 }
 global_route -start_incremental
 detailed_placement
@@ -75,7 +75,7 @@ for {set round 0} {$round < 3} {incr round} {
   }
   global_route -start_incremental
   split_slew_nets slew_split_$round $build_dir/6_2_groute_slew_$round.rpt
-  repair_design -verbose -slew_margin 20 -cap_margin 20
+  repair_design_crossings -verbose -slew_margin 20 -cap_margin 20
   set round_kept [cut_crossings crossing_groute_$round]
   detailed_placement
   utl::teeStringBegin
