@@ -356,3 +356,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 router markers
      - 1,229.3
      - `top_clock.rst`
+   * - 35
+     - all
+     - ``make signoff THREADS=8 FREEZE=1`` from a clean checkout (commit b12649f, then fbe2cfe from the top's tree stage); partitions signed off, the top at its tree stage when recorded
+     - +18.3 (tile), +11.3 (curve), -158.3 (top, tree stage)
+     - -230.6 (top)
+     - +4.9, +9.4
+     - 0
+     - 0 (partitions)
+     - 3,887.4, 2,959.9 (sign-off)
+     - runs/release.rst (Release 1.1)
