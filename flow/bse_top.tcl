@@ -88,24 +88,30 @@ place_pin_row $result_pins right $result_start 0.064 {M4 M6}
 # that fence. The fences act in global placement only. The placer keeps every
 # other cell out of them, which includes the port buffers, so free rows are
 # left beside the fences that face port pins.
+#
+# The core reset's station register stays with the synchronizer, and each
+# unit's local reset register with its unit. Left free, the station went to
+# the middle of its loads in the spine in run 35, and the synchronizer's
+# output, which also gates ld_ready in the strip, followed it there and came
+# back round the curve partition (-158.3 ps at the tree stage).
 set units {
-  load_station {u_load_station}
-  core_crossing {u_cmd_core}
-  core_reset {u_core_reset_sync}
-  fabric_crossing {u_ahb_slave u_cmd_fabric u_fab_reset_sync}
-  result_station0 {u_result_station0}
-  result_station1 {u_result_station1}
-  return_station0 {u_return_station0}
-  return_station1 {u_return_station1}
-  return_station2 {u_return_station2}
-  return_station3 {u_return_station3}
+  load_station {u_load_station. core_rst_load_n$}
+  core_crossing {u_cmd_core. core_rst_cmd_n$}
+  core_reset {u_core_reset_sync. core_rst_station_n$}
+  fabric_crossing {u_ahb_slave. u_cmd_fabric. u_fab_reset_sync.}
+  result_station0 {u_result_station0. core_rst_result_n[0]$}
+  result_station1 {u_result_station1. core_rst_result_n[1]$}
+  return_station0 {u_return_station0. core_rst_return_n[0]$}
+  return_station1 {u_return_station1. core_rst_return_n[1]$}
+  return_station2 {u_return_station2. core_rst_return_n[2]$}
+  return_station3 {u_return_station3. core_rst_return_n[3]$}
 }
 
 set owner [dict create]
 foreach {unit prefixes} $units {
   foreach inst [$block getInsts] {
     foreach prefix $prefixes {
-      if {[string match $prefix.* [$inst getName]]} {
+      if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
         dict set owner $inst $unit
       }
     }
