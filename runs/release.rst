@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut yet: both partitions are signed off with their spare cells, and the top is not.
+
+What changed from release 1.0:
+
+- Spare cell modules at every level (flow/spares.tcl, the specification's section on spare cells), and ``make check-spares``.
+- The tile database renewed with its spares under the unchanged constraint set. ``git diff 49303ee -- constraints/bse_tile.sdc constraints/bse_curve.sdc`` is empty, and the ``[[timing.port]]`` rows are unchanged.
+- Models that do not flatter flat timing (flow/views.tcl, the integration notes' section on the models), with their data inputs limited to 150 ps, and ``make liberty-vs-flat`` at every instance and at the top.
+- The four tiles' clock fed from one buffer at the foot of the spine channel (runs/top_clock.rst, run 33).
+- A local core reset register for each unit of the top (run 34), and the second result station clocked 40 ps later.
+- ``make signoff`` as one call with independent work side by side, ``FREEZE=1`` for a release of new partitions, and reports that repeat from run to run.
+
+Run 35
+~~~~~~
+
+Run 35 is ``make signoff THREADS=8 FREEZE=1`` on a fresh clone with ``build/`` linked to an empty folder. A first attempt at commit 8e514b2 (15:46) was stopped by hand during the partitions' detailed routing, once run 34 showed the second result station's path at -23.3 ps. The run began again from an empty folder at commit b12649f at 16:20:06.
+
+- The partitions were built side by side and renewed views/ and runs/frozen_tile.csv. The tile reached its views at 17:28 and the curve partition at about 17:08.
+- The top's tree stage stopped at 17:51: ``repair_design``, now holding the partition inputs to 150 ps, had to put a buffer in front of a kept crossing repeater (``[ERROR RSZ-3006] Failed to insert buffer before loads for net tile3_scan_out[2]``). Commit fbe2cfe lets the top's repair release the kept repeaters while it runs.
+- A second call at commit fbe2cfe, on the same folder, began at 17:54:24. It ran the partitions' placement again (byte-identical databases, since the placement stamp had changed its list of inputs), their sign-off runs, and the top from its tree stage.
+- The top's tree stage ended at -158.3 ps, on ``ld_ready``. The gate ``_10286_``, which the reset gating of ``ld_ready`` shares with the result stations' gating, was placed in the spine, so the path leaves the west strip and comes back round the curve partition through ``crossing_9`` (112 ps on its way to the spine and 156 ps through the three repeaters). Run 34 and run 31 had no such path. The gate had followed the core reset's station register, which was free and went to the middle of its loads in the spine, since it feeds every partition and every local reset copy. Commit 2d8a0fa fences it with the synchronizer, and a trial from placement on run 35's synthesis and partitions (run 36) put ``ld_ready`` at +38.1 ps and the top's worst path at +23.6 ps after placement (run 35: -23.5 ps on both). At its tree stage, though, run 36 had -67.0 ps on the scan wire from ``u_tile0`` ``scan_out[0]`` to ``u_tile1`` ``scan_in[0]``, which a placement buffer had taken into the west strip, so that the crossing cut sent it round the curve partition twice (``crossing_13`` and ``crossing_7``). Its cause in the placement repair is not traced yet, and run 36 was stopped there. Run 35's own top reached detailed routing at -182.5 ps of setup and -5.6 ps of hold before its finish stage. The top's routing, finish, sign-off, flat timing, the model comparison and the hand-off had not ended when this record was written.
+
+.. list-table:: Run 35, partitions
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures (release 1.0, run 31, in brackets)
+   * - ``signoff-bse_tile``
+     - SIGNOFF PASS, 28 passed, in both calls
+     - setup +18.3 ps (+20.2), hold +4.9 ps (+5.6), 43.47 mW (43.12), drop 0.71% (0.71%), cell area 3,887.4 um2 (3,826.8)
+   * - ``signoff-bse_curve``
+     - SIGNOFF PASS, 28 passed
+     - setup +11.3 ps (+12.5), hold +9.4 ps (+6.3), 25.36 mW (25.24), drop 0.46% (0.46% on VSS), cell area 2,959.9 um2 (2,906.4)
+   * - ``signoff run --release``, ``bse_tile``
+     - SIGNOFF PASS, 29 passed
+     - run beside the first call, 17:32 to 17:51
+   * - ``signoff run --release``, ``bse_curve``
+     - SIGNOFF PASS, 29 passed
+     - run once the curve partition's own run had recorded, 18:29 to 18:44
+   * - ``make check-spares``, tile and curve final layouts
+     - SPARES PASS at both
+     - tile 38 modules, worst distance 20.6 um (``tielo``); curve 33 modules, 20.3 um (``buf``); the top's 27 modules at placement, 31.5 um
+   * - utilization, routed
+     - 
+     - tile 56.2% (55.7%), curve 56.3% (55.8%)
+
+The renewed frozen tile database, in runs/frozen_tile.csv:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - sha256
+     - Size
+   * - netlist
+     - 3a5679c871b73ce0a7cf32865df799aac9d17f9caa82a023bb04a6ca0e8b7552
+     - 3,049,500 bytes
+   * - gds
+     - 7222fc4606416fdca5ea8c1138f1866310f87424ddffff16abfc4ad51ee33163
+     - 43,560,714 bytes, written without dates
+   * - gds_geometry
+     - 52004cb973d1153d45cd8f2783918d5b4937613d30c7a2f4ff37b5fd5fd7acc5
+     - 10,272,481 shapes
+   * - lef
+     - e7cc3fc48b86ef3bc08aa4fae030954d35b1d93a5df15c9433e6a71daefc13cf
+     - 21,487 bytes, unchanged from release 1.0
+   * - sdc
+     - 3fc0681a2b3abfeb55f4d4093b34566c66f4a44235b3cb8023bb3eb5bd6cfb41
+     - 3,060 bytes, unchanged
+
+The pictures of the routed partitions in runs/ (bse_tile_route.png, bse_curve_route.png) are run 35's. The spares leave the tile's abstract unchanged, so its LEF is byte-identical to release 1.0's. Its three Liberty models differ, since flow/views.tcl now writes them differently. ``make check-frozen`` holds the top to this record once the top is rebuilt on it. Not run in run 35: the top's sign-off, the release bars at the top, flat timing, ``make liberty-vs-flat``, scan shift, the frozen-tile check, the cell counts and ``make handoff``.
+
 Release 1.0
 -----------
 

@@ -366,3 +366,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (partitions)
      - 3,887.4, 2,959.9 (sign-off)
      - runs/release.rst (Release 1.1)
+   * - 36
+     - ``bse_top``
+     - placement to the tree stage on run 35's synthesis and partitions, with the core reset's station fenced
+     - +23.6 at placement, -67.0 at the tree stage
+     - -124.2
+     - +10.1
+     -
+     -
+     - 1,241.2
+     - runs/release.rst (Release 1.1)
