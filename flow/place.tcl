@@ -35,7 +35,18 @@ estimate_parasitics -placement
 # DETAILED PLACEMENT
 
 detailed_placement
-improve_placement
+# At the top, improve_placement's swaps moved 317 cells by more than 20 um,
+# many of them buffers and inverters between partition pins: place2093, on
+# the scan wire from u_tile0 to u_tile1 in the spine, went 150 um into the
+# west strip, and the crossing cut then sent the wire round the curve
+# partition twice (-67.0 ps at the tree stage, run 36). Held to 10 um there,
+# it moved no cell more than 20 um (run 37). The partitions keep the
+# unlimited step, with which their frozen databases were built.
+if {$level eq "bse_top"} {
+  improve_placement -max_displacement 10
+} else {
+  improve_placement
+}
 optimize_mirroring
 estimate_parasitics -placement
 
