@@ -23,14 +23,23 @@ foreach corner {slow fast} {
 # dont-use list here, run 27's repair split its four slow nets with HB1xp67
 # delay cells, two of which then drove 108 um and 91 um of routed wire at
 # 0.39 and 0.32 ns.
+#
+# Setup is repaired here too where the extracted wires leave less than 3 ps.
+# Run 38 came out of detailed routing at -8.1 ps on ld_valid into the load
+# station's skid flops, through a BUFx5 that drives 62 enables at 124 ps of
+# slew, where global routing had estimated +3.3 ps. Setup goes first, so
+# that the hold repair sees the resized cells.
 set_dont_use $dont_use_cells
 set hold_floor 3.0
+set setup_floor 3.0
 set eco_buffers 0
 set resized 0
 set slew_pins [sta::max_slew_violation_count]
 set cap_pins [sta::max_capacitance_violation_count]
+set setup_before [sta::worst_slack -max]
 puts "Post-route repair: $slew_pins slew and $cap_pins capacitance violations on the extracted wires"
-if {[sta::worst_slack -min] < $hold_floor || $slew_pins > 0 || $cap_pins > 0} {
+puts [format "Post-route repair: worst setup slack %.1f ps on the extracted wires" $setup_before]
+if {[sta::worst_slack -min] < $hold_floor || $setup_before < $setup_floor || $slew_pins > 0 || $cap_pins > 0} {
   set existing [dict create]
   foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
@@ -39,6 +48,9 @@ if {[sta::worst_slack -min] < $hold_floor || $slew_pins > 0 || $cap_pins > 0} {
   global_route -start_incremental
   source $flow_dir/crossings_top.tcl
   repair_design_crossings -verbose
+  if {$setup_before < $setup_floor} {
+    repair_timing -setup -verbose -setup_margin $setup_floor -repair_tns 100
+  }
   repair_timing -hold -verbose -hold_margin [expr {2 * $hold_floor}]
 
   # repair_timing can leave an endpoint it will not touch (RSZ-0064, seen on
@@ -138,4 +150,5 @@ set file [open $build_dir/6_4_eco.rpt w]
 puts $file "post_route_new_cells $eco_buffers"
 puts $file "post_route_resized_cells $resized"
 puts $file "post_route_slew_pins_before $slew_pins"
+puts $file [format "post_route_setup_slack_before_ps %.1f" $setup_before]
 close $file
