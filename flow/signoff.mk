@@ -8,10 +8,19 @@
 # flat timing across the hierarchy and the tile's Liberty against it. The
 # hand-off views come last. Every step runs even when one before it fails, and
 # any failure fails the target at the end.
-SIGNOFF_RUNS := signoff-bse_tile signoff-bse_curve signoff-bse_top check-targets
+# With RELEASE=1 each level also gets a run with the release bars, in a
+# folder of its own, once its recorded run has written runs/signoff.csv: the
+# command refuses --release beside --record, since a release compares its
+# figures with the record (run 39).
+RELEASE ?= 0
+RELEASE_RUNS := $(if $(filter 1,$(RELEASE)),release-bse_tile release-bse_curve release-bse_top)
+SIGNOFF_RUNS := signoff-bse_tile signoff-bse_curve signoff-bse_top check-targets $(RELEASE_RUNS)
 SIGNOFF_CHECKS := xcheck scan-sims check-frozen check-spares cell-counts flat-timing liberty-vs-flat handoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_OPTIONS ?= --record
+ifneq ($(filter --release,$(SIGNOFF_OPTIONS)),)
+$(error SIGNOFF_OPTIONS holds --release, which the command refuses beside --record: use RELEASE=1)
+endif
 STEP_DIR := $(BUILD)/signoff_steps
 
 # SCHEDULE
@@ -43,7 +52,8 @@ dry_run := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 # The steps are declared phony where they are defined, so that a step with no
 # rule fails here instead of passing with nothing done.
-.PHONY: signoff signoff-build signoff-steps $(addprefix step-,$(SIGNOFF_STEPS)) $(addprefix signoff-,$(LEVELS))
+.PHONY: signoff signoff-build signoff-steps $(addprefix step-,$(SIGNOFF_STEPS)) $(addprefix signoff-,$(LEVELS)) \
+  $(addprefix release-,$(LEVELS))
 
 signoff:
 	@rm -rf $(STEP_DIR) $(BUILD)/signoff_failed
@@ -102,7 +112,17 @@ step-signoff-bse_curve: step-signoff-bse_tile
 step-signoff-bse_top: step-signoff-bse_curve bse_top-backend signoff/bse_top.bumps.toml
 step-check-targets: step-signoff-bse_top
 
+# The partitions' release runs go in the same lane while the top is built,
+# and the top's once its own run has recorded.
+step-release-bse_tile: step-signoff-bse_curve
+step-release-bse_curve: step-release-bse_tile
+step-release-bse_top: step-check-targets
+ifeq ($(RELEASE),1)
+step-signoff-bse_top: step-release-bse_curve
+endif
+
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_OPTIONS)))
+$(foreach level,$(LEVELS),$(eval release-$(level): ; signoff run signoff/$(level).toml -j $(THREADS) --release --out $(BUILD)/signoff_release/$(level)))
 
 # The bump sources follow the top's power grid.
 signoff/bse_top.bumps.toml: $(BUILD)/bse_top/3_pdn.odb scripts/bump_sources.py
