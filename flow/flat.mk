@@ -115,6 +115,7 @@ TOP_COMPARED := ld_valid ld_data[0] ld_ready res_valid res_last res_data[0] res_
   scan_in[0] scan_in[4] scan_out[0] scan_out[4]
 COMPARED_PINS := $(foreach inst,u_tile0 u_tile1 u_tile2 u_tile3,$(addprefix $(inst)/,$(TILE_COMPARED))) \
   $(addprefix u_curve/,$(CURVE_COMPARED))
+PARTITION_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_curve
 COMPARE_DIR ?= $(BUILD)/liberty_vs_flat
 PARTITION_VIEWS ?= views
 TOP_VIEWS ?= $(BUILD)/bse_top/views
@@ -147,14 +148,14 @@ liberty-vs-flat:
 	  done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "LIBERTY VS FLAT FAIL: sessions$$failed did not finish, logs in $(COMPARE_DIR)"; exit 1; fi
-	python3 scripts/liberty_vs_flat.py --reports $(COMPARE_DIR) --partition-ports "$(COMPARED_PINS)" \
+	python3 scripts/liberty_vs_flat.py --reports $(COMPARE_DIR) --partition-ports "$(COMPARED_PINS)" --partitions "$(PARTITION_INSTANCES)" \
 	  --top-ports "$(TOP_COMPARED)" --partition-liberty $(compare_libs) --top-slow $(TOP_VIEWS)/bse_top_slow.lib \
 	  --top-fast $(TOP_VIEWS)/bse_top_fast.lib --top-load $(TOP_LOAD_FF) --sdc constraints/bse_top.sdc --out $(LIBERTY_VS_FLAT)
 
 # The first case must pass and every other must fail.
 COMPARE_CASES := tests/cases/liberty_vs_flat
 COMPARE_CASES_OUT ?= $(BUILD)/liberty_vs_flat_cases
-case_compare = python3 scripts/liberty_vs_flat.py --partition-ports u_tile1/rt_credit --top-ports ld_valid \
+case_compare = python3 scripts/liberty_vs_flat.py --partition-ports u_tile1/rt_credit --partitions "u_tile1 u_curve" --top-ports ld_valid \
   --partition-liberty $(COMPARE_CASES)/pass/top_slow.lib --top-slow $(COMPARE_CASES)/pass/top_slow.lib \
   --top-load $(TOP_LOAD_FF) --sdc constraints/bse_top.sdc
 
@@ -166,6 +167,10 @@ liberty-vs-flat-cases:
 	$(case_compare) --reports $(COMPARE_CASES)/pass --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
 	  --out $(COMPARE_CASES_OUT)/pass.csv > $(COMPARE_CASES_OUT)/pass.log 2>&1
 	grep -q "^LIBERTY VS FLAT PASS: 8 arcs" $(COMPARE_CASES_OUT)/pass.log
+	@echo "case direct: the same paths with u_tile1's input driven straight from u_curve, whose loaded output wire adds 17.8 ps to the flat net"
+	$(case_compare) --reports $(COMPARE_CASES)/direct --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
+	  --out $(COMPARE_CASES_OUT)/direct.csv > $(COMPARE_CASES_OUT)/direct.log 2>&1
+	grep -q "^LIBERTY VS FLAT PASS: 8 arcs" $(COMPARE_CASES_OUT)/direct.log
 	@echo "case optimistic: a setup arc 10 ps better in the Liberty than flat"
 	! $(case_compare) --reports $(COMPARE_CASES)/optimistic --top-fast $(COMPARE_CASES)/pass/top_fast.lib \
 	  --out $(COMPARE_CASES_OUT)/optimistic.csv > $(COMPARE_CASES_OUT)/optimistic.log 2>&1

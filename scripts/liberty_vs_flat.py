@@ -249,8 +249,13 @@ def inside(point, instance):
 # partition, for the data and for the clock, so that both views share the
 # top's own delays up to there. An output's figure ends at the first pin after
 # it, on the top's net or, where the net goes straight into another partition,
-# at that partition's first pin.
-def partition_figure(section, instance, transition, where):
+# at that partition's first pin. Such a net is then counted in the driving
+# partition's figure, so an input whose net comes straight from another
+# partition starts at its own first pin, in both views. Before run 39 it
+# started at the driver inside the other partition, which charged the flat
+# figure with that partition's loaded output wire (17.8 ps at u_tile2
+# bc_kind[0]) and the Liberty figure with the top's wire only.
+def partition_figure(section, instance, transition, where, partitions=()):
     arrival, required, figures = split_path(section["lines"], where)
     setup = section["corner"] == "slow"
     if section["direction"] == "input":
@@ -261,7 +266,9 @@ def partition_figure(section, instance, transition, where):
         entry = arrival[entries[-1]]
         if entry.edge != transition:
             raise Failure(f"{where}: the path enters {instance} at {entry.pin} as a {entry.edge}")
-        data = figures["arrival"] - arrival[entries[-1] - 1].time
+        before = arrival[entries[-1] - 1]
+        direct = any(inside(before, other) for other in partitions if other != instance)
+        data = figures["arrival"] - (entry.time if direct else before.time)
         clock_entries = [index for index, point in enumerate(required)
                          if inside(point, instance) and index > 0 and not inside(required[index - 1], instance)]
         if not clock_entries:
@@ -331,6 +338,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder of scripts/liberty_vs_flat.tcl's four reports")
     parser.add_argument("--partition-ports", required=True, help="instance/port for each compared partition pin")
+    parser.add_argument("--partitions", default="", help="every partition instance of the top; default: those of --partition-ports")
     parser.add_argument("--top-ports", required=True, help="compared ports of bse_top")
     parser.add_argument("--partition-liberty", nargs="+", required=True, help="the partitions' Liberty that the liberty view read")
     parser.add_argument("--top-slow", required=True, help="bse_top's slow Liberty")
@@ -349,6 +357,7 @@ def main():
                 raise Failure(f"cannot read {path}")
         top_cells = {"slow": read_liberty(arguments.top_slow), "fast": read_liberty(arguments.top_fast)}
         partition_items = [item.split("/", 1) for item in arguments.partition_ports.split()]
+        partitions = sorted(set(arguments.partitions.split()) | {instance for instance, _ in partition_items})
         top_ports = arguments.top_ports.split()
         if not partition_items and not top_ports:
             raise Failure("no ports to compare")
@@ -370,8 +379,8 @@ def main():
                             raise Failure(f"{instance}/{port} {transition} through {key[3]} at the {corner} corner "
                                           f"is missing from the {side} report")
                         section = flat[key]
-                        flat_value, pin_slew, clock_slew, end = partition_figure(section, instance, transition, section["where"])
-                        model_value, _, _, model_end = partition_figure(model[key], instance, transition, model[key]["where"])
+                        flat_value, pin_slew, clock_slew, end = partition_figure(section, instance, transition, section["where"], partitions)
+                        model_value, _, _, model_end = partition_figure(model[key], instance, transition, model[key]["where"], partitions)
                         if section["direction"] == "output" and not (
                                 end == key[3] == model_end or (end.split("/")[0] == key[3].split("/")[0] and model_end == key[3])):
                             raise Failure(f"{instance}/{port} {transition}: the paths end at {end} and {model_end}, "
