@@ -539,10 +539,10 @@ The modules are inserted at placement, after the scan swap and before repair and
      - 324
      - 33.5
      - 0.05%
-     - 31.1 um at placement (``flop``, ``tielo``)
-     - placement trial
+     - 31.4 um (``nand2``)
+     - run 39
 
-Run 32 is ``make bse_tile-backend bse_curve-backend`` of commit 42836a4 with the spare cells added. Its curve partition was placed with an earlier version of flow/spares.tcl, which differs only in where a fill module goes when no long row is in reach, and gives the same 33 modules. The placement trial ran the top's placement stage, stitching and tree on run 31's global placement and partition views, and stopped after the tree. Every one of its 27 spare flops joined the nearest unit tap. Its tree stage ended at +0.7 ps of setup against +24.4 ps in run 31, on the ``ld_valid`` path into the load station's skid, and its highest clock-pin slew, 60.7 ps against 25.4 ps, was at a spare flop far from its tap. Whether the spares cause that loss is not known, and the top has not been routed with spares.
+Run 32 is ``make bse_tile-backend bse_curve-backend`` of commit 42836a4 with the spare cells added. Its curve partition was placed with an earlier version of flow/spares.tcl, which differs only in where a fill module goes when no long row is in reach, and gives the same 33 modules. The placement trial ran the top's placement stage, stitching and tree on run 31's global placement and partition views, and stopped after the tree. Every one of its 27 spare flops joined the nearest unit tap. Its tree stage ended at +0.7 ps of setup against +24.4 ps in run 31, on the ``ld_valid`` path into the load station's skid, and its highest clock-pin slew, 60.7 ps against 25.4 ps, was at a spare flop far from its tap. Whether the spares cause that loss is not known. Release 1.1's top (run 39) is routed and signed off with its 27 modules: its worst distance on the final layout is 31.4 um, its tree stage ended at +22.0 ps with the highest clock-pin slew at 60.9 ps, and sign-off gives +5.0 ps of setup and +5.7 ps of hold (runs/release.rst). The partitions of run 39 are byte-identical to run 35's.
 
 .. list-table:: Utilization and slack with the spares (flow reports, setup at SS and hold at FF)
    :header-rows: 1

@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut yet: both partitions are signed off with their spare cells, and the top is not.
+Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. Its build is run 39 at commit 8e40a11: every level is signed off, with and without the release bars, on the same databases. It is not cut: its one ``make signoff`` call ended MAKE SIGNOFF FAIL (run 39 below), and ``make liberty-vs-flat`` fails on it.
 
 What changed from release 1.0:
 
@@ -14,6 +14,89 @@ What changed from release 1.0:
 - The four tiles' clock fed from one buffer at the foot of the spine channel (runs/top_clock.rst, run 33).
 - A local core reset register for each unit of the top (run 34), and the second result station clocked 40 ps later.
 - ``make signoff`` as one call with independent work side by side, ``FREEZE=1`` for a release of new partitions, and reports that repeat from run to run.
+- The top's ``improve_placement`` held to 10 um (run 37), and setup repaired in the top's post-route ECO (run 38).
+- ``RELEASE=1`` for the release bars in ``make signoff`` (after run 39).
+
+Run 39
+~~~~~~
+
+Run 39 is one ``make signoff THREADS=8 FREEZE=1 SIGNOFF_OPTIONS="--record --release"`` call on a fresh clone of commit 8e40a11 with ``build/`` linked to an empty folder, from 20:25:39 to 23:29:08 (11,009 s, 3 h 03 min 29 s). For its first 25 minutes the top's finish stage of run 38 ran beside it, and from 20:59 to about 22:00 flat timing and model sessions on run 38's databases, so the figure is not that of an idle machine.
+
+The call built every level and ran every check, but ended ``MAKE SIGNOFF FAIL: signoff-bse_tile signoff-bse_curve signoff-bse_top check-targets liberty-vs-flat``:
+
+- The three sign-off steps stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``: the command refuses ``--release`` beside ``--record``. ``check-targets`` failed with them, since it reads their reports. Each level was then run by hand on the same build folder, first with ``--record`` and then with ``--release`` in a folder of its own, and ``make check-targets`` once the top had recorded (table below). Commit 0455c4f adds ``RELEASE=1`` to ``make signoff`` for those release runs, and stops make on ``--release`` in ``SIGNOFF_OPTIONS``; it has not run yet.
+- ``make liberty-vs-flat`` fails: 12 of 512 arcs flatter flat timing by more than 5 ps (the integration notes, Results on release 1.1). With the comparison's split fixed after the run (the same sessions' reports compared again), 5 arcs remain, worst 5.9 ps.
+
+The partitions came out byte-identical to run 35's: ``FREEZE=1`` renewed views/ and runs/frozen_tile.csv and left both unchanged, and both partitions' figures equal run 35's. The top equals run 38's trial (the same netlist, and the same SPEF but for its date line).
+
+.. list-table:: Run 39, commit 8e40a11
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures (release 1.0, run 31, in brackets)
+   * - ``signoff run signoff/bse_tile.toml --record``, by hand, 22:10 to 22:30
+     - SIGNOFF PASS, 28 passed
+     - setup +18.3 ps (+20.2), hold +4.9 ps (+5.6), 43.47 mW, drop 0.71%, cell area 3,887.4 um2 (3,826.8), utilization 56.2% (55.7%)
+   * - ``signoff run signoff/bse_curve.toml --record``, by hand, 22:10 to 22:28
+     - SIGNOFF PASS, 28 passed
+     - setup +11.3 ps (+12.5), hold +9.4 ps (+6.3), 25.36 mW, drop 0.43% VDD and 0.46% VSS, cell area 2,959.9 um2 (2,906.4), utilization 56.3% (55.8%)
+   * - ``signoff run signoff/bse_top.toml --record``, by hand, 23:09 to 23:35
+     - SIGNOFF PASS, 28 passed
+     - setup +5.0 ps (+7.0), hold +5.7 ps (+6.0), 204.0 mW (202.5), drop 1.310% VDD and 1.252% VSS (1.30% and 1.24%), cell area 1,221.4 um2 (1,192.8)
+   * - ``signoff run --release``, ``bse_tile``, by hand, 22:38 to 22:56
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``signoff run --release``, ``bse_curve``, by hand, 22:29 to 22:43
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``signoff run --release``, ``bse_top``, by hand, 23:36 to 00:01
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``make check-targets``, by hand
+     - PASS
+     - ``make check-ir`` 2.024% VDD and 1.966% VSS with the tile (2.013% and 1.956%), broadcast 4 cycles, SLVT 1.0% at the top, floorplan checks
+   * - ``make flat-timing``
+     - FLAT TIMING PASS
+     - setup +11.3 ps (+7.0), hold +3.3 ps (+3.0), both modes, SS and FF
+   * - ``make liberty-vs-flat``
+     - FAIL
+     - 12 of 512 arcs flatter flat timing by more than 5 ps, worst 23.1 ps (67 of 496 on run 31 at 60 ps); 5 of 512, worst 5.9 ps, with the fixed split (runs/liberty_vs_flat.csv)
+   * - ``make check-spares``, final layouts
+     - SPARES PASS at every level
+     - tile 38 modules, worst distance 20.6 um; curve 33, 20.3 um; top 27, 31.4 um
+   * - ``make scan-sims``
+     - SCAN SHIFT PASS at every level
+     - 20,472 flops on the top's five chains
+   * - ``make check-frozen``
+     - FROZEN TILE PASS
+     -
+   * - ``make xcheck``
+     - XCHECK PASS
+     -
+   * - ``make cell-counts``
+     - PASS
+     - 132,039 placed standard cells over all levels and copies (131,221), spares apart: runs/cell_counts.csv
+   * - ``make handoff``
+     - HANDOFF PASS, 33 views
+     - runs/views_manifest.csv
+
+The top's worst setup path in sign-off is ``ld_valid`` into the load station's skid flops, which the post-route ECO repaired from -8.1 ps (run 38). The core reset's fan-out, release 1.0's worst path at +7.0 ps, is no longer among the top's worst paths (run 34: every local copy at +235 ps or more). The four tiles' mean clock arrivals are within 8.7 ps at SS and 8.5 ps at FF (runs/top_clock.rst, Release 1.1).
+
+Excerpt of the top's 6_final.rpt (OpenROAD's own figures, before sign-off's extraction)::
+
+    worst_slack_ps 4.5
+    tns_ps 0.0
+    worst_hold_slack_fast_ps 5.7
+    post_route_new_cells 130
+    post_route_resized_cells 12
+    post_route_setup_slack_before_ps -8.1
+    post_route_slew_pins_after 0
+    post_route_router_violations 0
+    utilization_pct 91.3
+
+The pictures of the three routed levels in runs/ are run 39's (the partitions' are unchanged from run 35).
+
 
 Run 35
 ~~~~~~
@@ -23,7 +106,14 @@ Run 35 is ``make signoff THREADS=8 FREEZE=1`` on a fresh clone with ``build/`` l
 - The partitions were built side by side and renewed views/ and runs/frozen_tile.csv. The tile reached its views at 17:28 and the curve partition at about 17:08.
 - The top's tree stage stopped at 17:51: ``repair_design``, now holding the partition inputs to 150 ps, had to put a buffer in front of a kept crossing repeater (``[ERROR RSZ-3006] Failed to insert buffer before loads for net tile3_scan_out[2]``). Commit fbe2cfe lets the top's repair release the kept repeaters while it runs.
 - A second call at commit fbe2cfe, on the same folder, began at 17:54:24. It ran the partitions' placement again (byte-identical databases, since the placement stamp had changed its list of inputs), their sign-off runs, and the top from its tree stage.
-- The top's tree stage ended at -158.3 ps, on ``ld_ready``. The gate ``_10286_``, which the reset gating of ``ld_ready`` shares with the result stations' gating, was placed in the spine, so the path leaves the west strip and comes back round the curve partition through ``crossing_9`` (112 ps on its way to the spine and 156 ps through the three repeaters). Run 34 and run 31 had no such path. The gate had followed the core reset's station register, which was free and went to the middle of its loads in the spine, since it feeds every partition and every local reset copy. Commit 2d8a0fa fences it with the synchronizer, and a trial from placement on run 35's synthesis and partitions (run 36) put ``ld_ready`` at +38.1 ps and the top's worst path at +23.6 ps after placement (run 35: -23.5 ps on both). At its tree stage, though, run 36 had -67.0 ps on the scan wire from ``u_tile0`` ``scan_out[0]`` to ``u_tile1`` ``scan_in[0]``, which a placement buffer had taken into the west strip, so that the crossing cut sent it round the curve partition twice (``crossing_13`` and ``crossing_7``). Its cause in the placement repair is not traced yet, and run 36 was stopped there. Run 35's own top reached detailed routing at -182.5 ps of setup and -5.6 ps of hold before its finish stage. The top's routing, finish, sign-off, flat timing, the model comparison and the hand-off had not ended when this record was written.
+- The top's tree stage ended at -158.3 ps, on ``ld_ready``. The gate ``_10286_``, which the reset gating of ``ld_ready`` shares with the result stations' gating, was placed in the spine, so the path leaves the west strip and comes back round the curve partition through ``crossing_9`` (112 ps on its way to the spine and 156 ps through the three repeaters). Run 34 and run 31 had no such path. The gate had followed the core reset's station register, which was free and went to the middle of its loads in the spine, since it feeds every partition and every local reset copy. Commit 2d8a0fa fences it with the synchronizer, and a trial from placement on run 35's synthesis and partitions (run 36) put ``ld_ready`` at +38.1 ps and the top's worst path at +23.6 ps after placement (run 35: -23.5 ps on both). At its tree stage, though, run 36 had -67.0 ps on the scan wire from ``u_tile0`` ``scan_out[0]`` to ``u_tile1`` ``scan_in[0]``, which a placement buffer had taken into the west strip, so that the crossing cut sent it round the curve partition twice (``crossing_13`` and ``crossing_7``). Run 36 was stopped there; runs 37 and 38 below trace and fix it. Run 35's own top reached detailed routing at -182.5 ps of setup and -5.6 ps of hold before its finish stage. The top's routing, finish, sign-off, flat timing, the model comparison and the hand-off had not ended when this record was written.
+
+Runs 36 to 38
+~~~~~~~~~~~~~
+
+Run 37 ran the top's placement stage alone on run 36's global placement and printed the buffer's position after each step. Global placement had put ``place2093`` (BUFx24, on the scan wire from ``u_tile0`` ``scan_out[0]`` to ``u_tile1`` ``scan_in[0]``) in the spine at (126.8, 124.0) um, and the scan swap, the spares, ``repair_design``, ``repair_timing`` and ``detailed_placement`` left it there (126.8, 122.6). ``improve_placement`` then moved it to (9.8, 157.1) um, in the west strip, and its neighbour ``place2090`` on ``scan_out[3]`` to (5.0, 141.8). Over the whole top that step moved 317 cells by more than 20 um, most of them buffers and inverters in the spine and along the north channel between partition pins, some by over 100 um (``place2143`` from x = 109.6 to 214.0 um). Held to ``-max_displacement 10``, the same step moved no cell by more than 20 um and left ``place2093`` at (127.4, 121.0). The top's placement now runs it so (commit e65f42b); the partitions keep the unlimited step with which their frozen databases were built.
+
+Run 38 built the top from that placement on run 35's synthesis and partitions. Setup at placement rose from +23.6 ps (run 36) to +40.5 ps, the tree stage ended at +22.0 ps with the scan wires met, and global routing at +3.3 ps with no overflow. Detailed routing came out at -8.1 ps, on ``ld_valid`` into the load station's skid flops: the NAND3 that decodes the skid's load drives a BUFx5 (``place1678``) with 62 enables at 124 ps of slew, and the extracted wires were slower than global routing had estimated. The post-route ECO repaired hold and slew only, so commit 8e40a11 lets it repair setup too, ahead of the hold repair, where the extracted wires leave less than 3 ps. Run again on run 38's routed database, its setup repair resized 15 cells and cloned one (+6.2 ps before the ECO route), and the whole ECO, with the hold and slew repair, ended with 130 new cells and 12 of another size (6_4_eco.rpt). The finished top had +4.5 ps of setup, +5.7 ps of hold at FF, no slew or capacitance miss and no router marker (6_final.rpt).
 
 .. list-table:: Run 35, partitions
    :header-rows: 1
@@ -74,7 +164,7 @@ The renewed frozen tile database, in runs/frozen_tile.csv:
      - 3fc0681a2b3abfeb55f4d4093b34566c66f4a44235b3cb8023bb3eb5bd6cfb41
      - 3,060 bytes, unchanged
 
-The pictures of the routed partitions in runs/ (bse_tile_route.png, bse_curve_route.png) are run 35's. The spares leave the tile's abstract unchanged, so its LEF is byte-identical to release 1.0's. Its three Liberty models differ, since flow/views.tcl now writes them differently. ``make check-frozen`` holds the top to this record once the top is rebuilt on it. Not run in run 35: the top's sign-off, the release bars at the top, flat timing, ``make liberty-vs-flat``, scan shift, the frozen-tile check, the cell counts and ``make handoff``.
+The pictures of the routed partitions in runs/ (bse_tile_route.png, bse_curve_route.png) were first drawn from run 35, and run 39 drew them again byte-identical. The spares leave the tile's abstract unchanged, so its LEF is byte-identical to release 1.0's. Its three Liberty models differ, since flow/views.tcl now writes them differently. ``make check-frozen`` holds the top to this record once the top is rebuilt on it. Not run in run 35: the top's sign-off, the release bars at the top, flat timing, ``make liberty-vs-flat``, scan shift, the frozen-tile check, the cell counts and ``make handoff``.
 
 Release 1.0
 -----------

@@ -82,8 +82,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - +7.6
      - 0
      - +10.0
-     - 
-     - 
+     -
+     -
      - 3,876
      - `tile_backend.rst`
    * - 8
@@ -93,8 +93,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - +8.1
      - 0
-     - 
-     - 
+     -
+     -
      - `tile_backend.rst`
    * - 9
      - ``bse_tile``
@@ -113,7 +113,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0
      - +10.0
      - 0
-     - 
+     -
      - 2,971
      -
    * - 11
@@ -132,8 +132,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - +6.1
      - 0
      - +8.4
-     - 
-     - 
+     -
+     -
      - 3,871
      - `partition_area.rst`
    * - 13
@@ -152,8 +152,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - +5.0
      - 0
      - +10.0
-     - 
-     - 
+     -
+     -
      - 2,953
      - `partition_area.rst`
    * - 15
@@ -172,8 +172,8 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - +5.1 with taps and trunk
      - 0
      - +10.0
-     - 
-     - 
+     -
+     -
      - 1,086
      - `top_clock.rst`
    * - 17
@@ -183,7 +183,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -266.0
      - +10.5
      - 0
-     - 
+     -
      - 1,107
      - `top_clock.rst`
    * - 18
@@ -210,21 +210,21 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - all
      - flat timing of run 19 with runs 13 and 15, both modes, SS and FF
      - -15.5 (func, ``u_tile1`` ``core_rst_n``)
-     - 
+     -
      - +5.6
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - `top_backend.rst`, runs/flat_timing/
    * - 21
      - ``bse_top``
      - upper-layer grid trials on the routed database of run 19, sign-off's drop script
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `top_power.rst` (drop 1.30% VDD, 1.24% VSS with the chosen grid)
    * - 22
      - ``bse_tile``, ``bse_curve``
@@ -243,7 +243,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - -152.1
      - +7.1
      - 0
-     - 
+     -
      - 1,154.3
      - `top_backend.rst`
    * - 24
@@ -260,11 +260,11 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - all
      - flat timing of run 24 with run 22, both modes, SS and FF
      - -286.6 (scan wire ``u_curve`` to ``u_tile0``)
-     - 
+     -
      - +0.4
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - runs/flat_timing_final/, runs/flat_timing_compare.rst
    * - 26
      - ``bse_top``
@@ -376,3 +376,43 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      - 1,241.2
      - runs/release.rst (Release 1.1)
+   * - 37
+     - ``bse_top``
+     - placement alone, on run 36's global placement, with the step positions probed; then ``improve_placement`` unlimited and held to 10 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - runs/release.rst (Release 1.1)
+   * - 38
+     - ``bse_top``
+     - placement to finish on run 35's synthesis and partitions, with ``improve_placement`` held to 10 um, and the finish stage again with the post-route setup repair
+     - +40.5 at placement, +22.0 at the tree stage, +3.3 at global route, -8.1 routed, +4.5 finished
+     - -104.2 routed, 0 finished
+     - -14.6 routed, +5.7 finished
+     - 0
+     - 0 router markers
+     - 1,279.1
+     - runs/release.rst (Release 1.1)
+   * - 39
+     - all
+     - ``make signoff THREADS=8 FREEZE=1`` from a clean checkout (commit 8e40a11), one call, every level built and checked; its sign-off steps refused, then each level's sign-off run by hand with ``--record`` and with ``--release``
+     - +18.3 (tile), +11.3 (curve), +5.0 (top)
+     - 0
+     - +4.9, +9.4, +5.7
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,887.4, 2,959.9, 1,221.4 (sign-off)
+     - runs/release.rst (Release 1.1)
+   * - 40
+     - ``bse_tile``, ``bse_curve``
+     - models written again from run 35's partition databases (byte-identical to run 39's) with the clock pin slews measured on release 1.1, compared with flat timing on run 38's top (equal to run 39's)
+     - 4 of 512 arcs over 5 ps, worst 15.4
+     -
+     -
+     -
+     -
+     -
+     - doc/integration.rst (Results on release 1.1)

@@ -212,3 +212,79 @@ The second trial (run 34) built the top from synthesis with a local reset regist
                                  -23.3   slack (VIOLATED)
 
 The station takes ``res_ready`` from its pin into the enables of its 65 data flops, as the load station's skid takes ``ld_valid``, and the port's budget counts from the register nearest the mean clock arrival. The branch balancing on global routes leaves each edge some 20 ps either way, which this path cannot carry. The station's other paths had +84.7 ps (``res_valid``) and +179.5 ps (to the first station), so its branch is now made 40 ps later than the rest, as the load station's is by 25 ps.
+
+Release 1.1 (run 39)
+--------------------
+
+Run 39 is release 1.1's build: the spine point, the reset copies and the spares, on the renewed tile. Flat timing gives every level's register arrivals after the pin, at SS and FF (runs/flat_timing_final/clocks.csv, functional mode). Spread is the latest register less the earliest within the instance.
+
+.. list-table:: Register clock arrival after the pin, ps, flat timing (run 31, release 1.0; run 39, release 1.1)
+   :header-rows: 1
+
+   * - Instance
+     - SS mean, 1.0
+     - SS mean, 1.1
+     - SS spread, 1.0
+     - SS spread, 1.1
+     - FF mean, 1.0
+     - FF mean, 1.1
+     - FF spread, 1.0
+     - FF spread, 1.1
+   * - top
+     - 518.6
+     - 527.3
+     - 46.3
+     - 65.2
+     - 302.3
+     - 309.7
+     - 50.2
+     - 56.1
+   * - ``u_curve``
+     - 537.0
+     - 519.4
+     - 40.3
+     - 44.7
+     - 317.2
+     - 312.4
+     - 27.6
+     - 24.3
+   * - ``u_tile0``
+     - 501.6
+     - 494.2
+     - 40.1
+     - 62.5
+     - 286.6
+     - 286.5
+     - 22.0
+     - 30.1
+   * - ``u_tile1``
+     - 502.8
+     - 502.8
+     - 40.2
+     - 62.5
+     - 286.2
+     - 295.0
+     - 22.1
+     - 30.2
+   * - ``u_tile2``
+     - 528.4
+     - 494.3
+     - 40.1
+     - 62.5
+     - 307.6
+     - 286.6
+     - 22.1
+     - 30.1
+   * - ``u_tile3``
+     - 532.6
+     - 502.9
+     - 40.1
+     - 62.5
+     - 311.5
+     - 295.0
+     - 22.1
+     - 30.1
+
+The four tiles' mean arrivals are within 8.7 ps of each other at SS and 8.5 ps at FF, against 31.0 and 25.3 ps in release 1.0, which meets the 10 ps target at both corners. They are not within the 0.7 ps of the trial on run 31's placement (run 33): the western pair (``u_tile0``, ``u_tile2``) is 8.6 ps earlier than the eastern pair at both corners. The two buffers below ``clock_spine`` stand 56.1 um west and 60.0 um east of it, and the routed wire to the eastern one came out at 13.5 ps with 52.9 ps of slew at its input, against 7.2 ps and 39.0 ps to the western one (SS, flat timing). The four branches below those two buffers agree within 0.1 ps. Balancing the two spine wires on their routed length is not done.
+
+The tiles' spread inside grew from 40 to 62.5 ps at SS with the renewed tile database, which has its own tree (run 35). It lies inside the tile and its sign-off, and does not differ between the instances. The top's registers spread over 65.2 ps at SS, with the load station 25 ps and the second result station 40 ps later on purpose (run 34).
