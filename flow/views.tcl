@@ -37,17 +37,20 @@ set_propagated_clock [all_clocks]
 
 # CLOCK PIN SLEW
 
-# Without a driver the clock pins had a sharp edge, while the top's clock
-# feeds reach the partitions with 63 to 74 ps at SS, and the SDC's BUFx2 gives
-# the top's own clock pins up to 157 ps (run 31, flat timing). The first clock
-# buffer is slower on such an edge, and every clock-to-output of the models
-# missed it (15 ps at the tiles). Each clock pin gets the least slew for the
-# early clock and the most for the late one. The typical corner takes the
-# fast least and the slow most, since it was not measured.
+# Without a driver the clock pins had a sharp edge, and the first clock buffer
+# is slower on the edge that the top gives: every clock-to-output of the 1.0
+# models missed it (15 ps at the tiles). Each clock pin gets the least slew
+# for the early clock and the most for the late one, as flat timing of
+# release 1.1 measured them (run 39): 19 to 21 ps at SS and 13 to 14 ps at FF
+# at the tiles' clock pins, 73 to 81 and 44 to 49 ps at the curve
+# partition's, and 114 to 126 and 54 to 59 ps at the top's own core_clk pins
+# behind the SDC's BUFx2. With 1.0's 60 to 75 ps at the tiles, their setup
+# values came out about 8 ps too small. The typical corner takes the fast
+# least and the slow most, since it was not measured.
 set clock_slew [dict create \
-  bse_tile {slow {60 75} fast {30 40}} \
-  bse_curve {slow {60 75} fast {30 45}} \
-  bse_top {slow {core_clk {145 160} fab_clk {40 50}} fast {core_clk {65 75} fab_clk {20 25}}}]
+  bse_tile {slow {15 25} fast {10 20}} \
+  bse_curve {slow {60 85} fast {30 50}} \
+  bse_top {slow {core_clk {110 130} fab_clk {40 50}} fast {core_clk {50 60} fab_clk {20 25}}}]
 set clock_ports {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
