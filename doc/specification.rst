@@ -456,7 +456,7 @@ Budgets count from the mean clock arrival at the port registers. They were revis
 
 Every other budget stands. The load station's miss (-11.3 ps at ``u_load_station.u_skid``, from ``ld_valid``) is inside the top. The top's port budgets count from the mean arrival at its own registers, while flat timing takes the mean over every register of the engine, which put the reference of ``ld_valid`` 12 ps later. The top therefore keeps 20 ps of setup margin in its own repair.
 - Ports of the top: load stream 400 ps in and out, result stream 355 ps, AHB 1.25 ns, each against the mean clock arrival at the port registers. The ready of each stream takes its stream's figure.
-- IR drop: 1.0% inside each partition and 2.0% in the top, 3% in total per rail, since the drops of the levels add. The accelerator's bump plan is not part of this block's requirements. We assume each rail's bumps on a 43.2 um grid, centred on that rail's M9 straps, the ground grid offset by half a pitch in both directions, so bumps stand 30.5 um apart, and each bump's 16 um pad feeding every strap of its rail under it at three points. With about 38 bumps a rail each carries about 7.6 mA. The top's M8 and M9 straps are 1.8 um on 5.6 um a rail and its M7 straps 0.544 um on 5.4 um a rail (flow/pdn.tcl, runs/top_power.rst).
+- IR drop: 1.0% inside each partition and 2.0% in the top, 3% in total per rail, since the drops of the levels add. The accelerator's bump plan is not part of this block's requirements. Each rail's bumps are assumed on a 43.2 um grid, centred on that rail's M9 straps, the ground grid offset by half a pitch in both directions, so bumps stand 30.5 um apart, and each bump's 16 um pad feeding every strap of its rail under it at three points. With about 38 bumps a rail each carries about 7.6 mA. The top's M8 and M9 straps are 1.8 um on 5.6 um a rail and its M7 straps 0.544 um on 5.4 um a rail (flow/pdn.tcl, runs/top_power.rst).
 - SLVT cells: at most 35% of the cells at each level.
 
 Scan
@@ -508,7 +508,7 @@ Every level carries spare modules for metal-only changes. A module is twelve LVT
 
 Every point of a level's standard-cell rows must have a spare of every kind within 25 um in the partitions and within 40 um at the top, measured as Manhattan distance to the cell's centre. ``make check-spares`` holds the final layouts to this.
 
-The modules are inserted at placement, after the scan swap and before repair and legalization (flow/spares.tcl). They stand on a diamond grid, the points (i p, j p) with i + j even, whose cells are diamonds of Manhattan radius p. We use p = 18 um in the partitions and 29 um at the top, which leaves 7 and 11 um for the module's own width and for legalization. A grid point moves to the nearest row point within p/2 that lies on a row of at least 8 um and 3 um from its ends, or is dropped. Every row point that is then still farther than p from all modules gets one more module, at the row point within p that reaches the most uncovered points. Rows exist only where cells can go, so in the tile the modules stand around the SRAMs, among the pipe, accumulator and port flops, and at the top in the west strip, the north channel, the spine and the channels. The short rows beside the macros call for about as many fill modules as the grid itself.
+The modules are inserted at placement, after the scan swap and before repair and legalization (flow/spares.tcl). They stand on a diamond grid, the points (i p, j p) with i + j even, whose cells are diamonds of Manhattan radius p. p is 18 um in the partitions and 29 um at the top, which leaves 7 and 11 um for the module's own width and for legalization. A grid point moves to the nearest row point within p/2 that lies on a row of at least 8 um and 3 um from its ends, or is dropped. Every row point that is then still farther than p from all modules gets one more module, at the row point within p that reaches the most uncovered points. Rows exist only where cells can go, so in the tile the modules stand around the SRAMs, among the pipe, accumulator and port flops, and at the top in the west strip, the north channel, the spine and the channels. The short rows beside the macros call for about as many fill modules as the grid itself.
 
 .. list-table:: Spares per level
    :header-rows: 1

@@ -6,7 +6,7 @@ The first placement of the curve partition missed by 23 ps, with most failing en
    WNS -23.0 ps, TNS -516.9 ps
    SE arrival 819.6 ps at the worst scan flop
 
-We now build the scan-enable tree in flow/scan_swap.tcl by location, in clusters of 24 flops and then 12, before timing repair. The SE arrival fell to 602.4 ps. With a second ``repair_timing`` after legalization the partition reached -2.5 ps and -14.3 ps of TNS. Tighter fanout limits instead (``set_max_fanout`` 16 or 32) made it worse before repair (-186 and -228 ps).
+The scan-enable tree is now built in flow/scan_swap.tcl by location, in clusters of 24 flops and then 12, before timing repair. The SE arrival fell to 602.4 ps. With a second ``repair_timing`` after legalization the partition reached -2.5 ps and -14.3 ps of TNS. Tighter fanout limits instead (``set_max_fanout`` 16 or 32) made it worse before repair (-186 and -228 ps).
 
 The final placement of this stage::
 

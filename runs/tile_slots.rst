@@ -1,7 +1,7 @@
 Tile size and first placement
 =============================
 
-The number of accumulator slots moves the tile's size most, and the plan sets it at the first synthesis to bring the tile nearest 22,000 cells, buffers and ties aside. We synthesized the tile with ``SLOTS`` at 12, 13 and 16 (flow/synth.tcl, slow corner, ABC at 889 ps), each from the same RTL with only the parameter's default changed.
+The number of accumulator slots moves the tile's size most, and the plan sets it at the first synthesis to bring the tile nearest 22,000 cells, buffers and ties aside. The tile was synthesized with ``SLOTS`` at 12, 13 and 16 (flow/synth.tcl, slow corner, ABC at 889 ps), each from the same RTL with only the parameter's default changed.
 
 .. list-table::
    :header-rows: 1

@@ -89,13 +89,13 @@ The first flat timing (runs/flat_timing) put the mean register arrival of every 
     capture  core_clk 52.7  clock_feed_root 980.0  east trunk 1015.2  tile1 feed 1168.8  tile1 tree 1366.9
     clock reconvergence pessimism 14.1
 
-So 480 ps of the launch clock and 387 ps of the capture clock are uncommon, and the 5% derate costs about 43 ps on that path. We weighed the three changes that the structure allows against these figures:
+So 480 ps of the launch clock and 387 ps of the capture clock are uncommon, and the 5% derate costs about 43 ps on that path. The three changes that the structure allows were weighed against these figures:
 
 - A shorter trunk: the trunk buffers add 156 ps on the curve side. The curve's clock pin is on its west edge and the trunk must reach it along the north channel, so a shorter trunk only moves that wire into the feed.
 - A common point at the spine for all four tiles: it makes tile-to-tile paths common, but tiles exchange only scan data, which is timed at 10 ns in shift mode. The broadcast paths start in the curve partition, whose feed would still part at the root.
 - Balancing at both corners: the fast corner only sets hold, which is repaired at both corners at every stage and measured at every boundary by flat timing.
 
-None of them shortens the uncommon part of a broadcast path by more than the trunk's first buffers, so we kept the structure. The single budget revision gives the spine wire 298 ps against the 258 ps measured, which carries the derate. The branches are now measured on a global route after the last balancing round (``clock_branch`` lines of ``6_1_cts.rpt``).
+None of them shortens the uncommon part of a broadcast path by more than the trunk's first buffers, so the structure was kept. The single budget revision gives the spine wire 298 ps against the 258 ps measured, which carries the derate. The branches are now measured on a global route after the last balancing round (``clock_branch`` lines of ``6_1_cts.rpt``).
 
 Branches down the channels (runs 26 to 28)
 ------------------------------------------
@@ -146,7 +146,7 @@ The mean arrivals came 12 to 40 ps earlier at SS and 15 to 56 ps earlier at FF, 
 Common point at the spine (release 1.1)
 ---------------------------------------
 
-We traced the lower tiles' lateness on run 31's extracted wires, buffer by buffer along each tile's branch at SS (arrival at each input, ps, and the slew there)::
+The lower tiles' lateness was traced on run 31's extracted wires, buffer by buffer along each tile's branch at SS (arrival at each input, ps, and the slew there)::
 
     branch    feed_0 in   feed_1 in (slew)   feed_1 out   feed_4 out (tile pin)
     u_tile0   123.9       176.1 (75.0)       206.9        295.8

@@ -16,7 +16,7 @@ With both test pins at 0 the same placement read -23.6 ps and -544.7 ps of TNS. 
 
 The fix is to place the stations where the plan puts them, along the north channel with the last one beside the result pins.
 
-We fenced each top unit where the plan puts it: the load station, the crossing and the AHB slave in the west strip, the core reset synchronizer at the north end of the strip beside the ``core_rst_n`` pin, the two result stations along the north channel with the second one ending 6.5 um from the east edge, and each return station in the half of the spine next to its tile. A fence holds a unit's registers, found by instance name, and the gates whose loads all lie in that unit. The fences steer global placement only. They are removed before the scan swap and legalization, because rebuilt flops and new buffers join no group and detailed placement then stopped with DPL-0036. The result pins were also spread over the channel's height, where 25 of 67 had faced the side of ``u_tile1``.
+Each top unit is fenced where the plan puts it: the load station, the crossing and the AHB slave in the west strip, the core reset synchronizer at the north end of the strip beside the ``core_rst_n`` pin, the two result stations along the north channel with the second one ending 6.5 um from the east edge, and each return station in the half of the spine next to its tile. A fence holds a unit's registers, found by instance name, and the gates whose loads all lie in that unit. The fences steer global placement only. They are removed before the scan swap and legalization, because rebuilt flops and new buffers join no group and detailed placement then stopped with DPL-0036. The result pins were also spread over the channel's height, where 25 of 67 had faced the side of ``u_tile1``.
 
 ``scan_en`` stays free in the flow SDC for hold repair, but its setup at 889 ps is cut there with a written reason, since it changes only under the 10 ns shift clocks, where the shift mode times it.
 

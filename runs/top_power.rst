@@ -1,7 +1,7 @@
 Top power grid (run 21)
 =======================
 
-The top's whole run (run 19) left the drop at 4.78% on VDD and 4.52% on VSS, against the top's 2% share. We read the drop and the branch currents of that run by layer before changing the grid, and then tried each change on the routed database of run 19. For each trial the upper layers were stripped and built again with pdngen (``pdngen -ripup``), the bump points were generated from the new M9 straps, and the sign-off command's own drop script (``ir/NET.tcl`` of run 19, which carries every instance's power) was run on the result with only the database and the feed points changed. The trials are estimates: the routed signal wires of run 19 stay where they were, and the sign-off check itself only runs on the rebuilt top.
+The top's whole run (run 19) left the drop at 4.78% on VDD and 4.52% on VSS, against the top's 2% share. The drop and the branch currents of that run were read by layer before the grid was changed, and each change was then tried on the routed database of run 19. For each trial the upper layers were stripped and built again with pdngen (``pdngen -ripup``), the bump points were generated from the new M9 straps, and the sign-off command's own drop script (``ir/NET.tcl`` of run 19, which carries every instance's power) was run on the result with only the database and the feed points changed. The trials are estimates: the routed signal wires of run 19 stay where they were, and the sign-off check itself only runs on the rebuilt top.
 
 Cause
 -----
