@@ -1,8 +1,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $build_dir/6_4_eco.odb {slow fast}
-set_propagated_clock [all_clocks]
+
+# The SDC is read once the final wires are extracted (EXTRACTED TIMING), so
+# that its port budgets count from the register that sign-off chooses on the
+# same wires (finish_top.tcl). Nothing before that times the design.
+read_timing_libs {slow fast}
+read_db $build_dir/6_4_eco.odb
+apply_layer_rc
+apply_routing_layers
+set_thread_count $::threads
 set block [ord::get_db_block]
 
 set file [open $build_dir/6_4_eco.rpt]
@@ -103,6 +110,8 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 
