@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. Its build is run 39 at commit 8e40a11: every level is signed off, with and without the release bars, on the same databases. It is not cut: its one ``make signoff`` call ended MAKE SIGNOFF FAIL (run 39 below), and ``make liberty-vs-flat`` fails on it.
+Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut. Run 39 (commit 8e40a11) built it and signed off every level, with and without the release bars, but its one ``make signoff`` call ended MAKE SIGNOFF FAIL, and ``make liberty-vs-flat`` failed on it. Run 41 (commit ae5d3b2) was the one call with ``RELEASE=1`` and the models written at the measured clock slews: the partitions' sign-off and release runs and the model comparison pass in it, but the top it built fails sign-off at -42.5 ps (Run 41 below). The cause is traced and fixed (commit 537fea2), and a trial from run 41's routed top with the fix (run 42) is below. The figures of the table in the README stay run 39's until a call passes.
 
 What changed from release 1.0:
 
@@ -16,6 +16,75 @@ What changed from release 1.0:
 - ``make signoff`` as one call with independent work side by side, ``FREEZE=1`` for a release of new partitions, and reports that repeat from run to run.
 - The top's ``improve_placement`` held to 10 um (run 37), and setup repaired in the top's post-route ECO (run 38).
 - ``RELEASE=1`` for the release bars in ``make signoff`` (after run 39).
+- The models' clock pin slews as release 1.1's flat timing measured them (after run 39, flow/views.tcl).
+- The top's post-route sessions read the extracted wires before the SDC (after run 41).
+
+Run 41
+~~~~~~
+
+Run 41 is one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call on a fresh clone of commit ae5d3b2 with ``build/`` linked to an empty folder, from 00:31:20 to 03:37:44 (11,184 s, 3 h 06 min 24 s). Beside it ran only two short timing sessions of two threads on its top (03:05 to 03:10), and from 03:20 the trial of run 42 at a lower priority, while the top's release run was the call's last step. The release runs went inside the call, each in a folder of its own after its level's recorded run. The call ended ``MAKE SIGNOFF FAIL: signoff-bse_top release-bse_top flat-timing``.
+
+The partitions came out byte-identical to runs 35 and 39 (netlist, GDS and database), so their figures are unchanged; ``FREEZE=1`` renewed views/ with the models written at the new clock slews, and left runs/frozen_tile.csv unchanged. The top was built again on those models and came out different from run 39's.
+
+.. list-table:: Run 41, commit ae5d3b2
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures (run 39 in brackets)
+   * - ``signoff run signoff/bse_tile.toml --record``, ended 01:47
+     - SIGNOFF PASS, 28 passed
+     - setup +18.3 ps, hold +4.9 ps, 43.47 mW, cell area 3,887.4 um2 (equal)
+   * - ``signoff run signoff/bse_curve.toml --record``, ended 01:59
+     - SIGNOFF PASS, 28 passed
+     - setup +11.3 ps, hold +9.4 ps, 25.36 mW, cell area 2,959.9 um2 (equal)
+   * - ``signoff run signoff/bse_top.toml --record``, ended 03:11
+     - SIGNOFF FAIL, 27 passed, failed: slack
+     - setup -42.5 ps (+5.0), ``ld_valid`` into ``u_load_station.u_skid.spare_data[135]``, 388 of 3,308 endpoints missing by 6.935 ns in all; hold +7.5 ps (+5.7); 204.0 mW (204.0); cell area 1,215.0 um2 (1,221.4)
+   * - ``signoff run --release``, ``bse_tile``, ended 02:14
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``signoff run --release``, ``bse_curve``, ended 02:26
+     - SIGNOFF PASS, 29 passed
+     -
+   * - ``signoff run --release``, ``bse_top``, ended 03:38
+     - SIGNOFF FAIL, 28 passed, failed: slack
+     - the same path
+   * - ``make check-targets``
+     - PASS
+     - ``make check-ir`` 2.024% VDD and 1.966% VSS with the tile (equal), broadcast 4 cycles, floorplan checks
+   * - ``make flat-timing``
+     - FLAT TIMING FAIL
+     - setup -24.5 ps (+11.3) on the same path, hold +4.9 ps (+3.3)
+   * - ``make liberty-vs-flat``
+     - LIBERTY VS FLAT PASS
+     - 512 arcs within 5 ps or pessimistic (12 over 5 ps, worst 23.1): worst 4.9 ps at the curve's clock to output on ``bc_kind[0]``, and 2.3 ps at the top's own ``res_last`` (runs/liberty_vs_flat.csv)
+   * - ``make check-spares``, final layouts
+     - SPARES PASS at every level
+     - tile 38 modules, worst distance 20.6 um; curve 33, 20.3 um; top 27, 31.4 um (equal)
+   * - ``make scan-sims``
+     - SCAN SHIFT PASS at every level
+     - 20,472 flops on the top's five chains
+   * - ``make check-frozen``, ``make xcheck``
+     - FROZEN TILE PASS, XCHECK PASS
+     -
+   * - ``make cell-counts``
+     - PASS
+     - 131,952 placed standard cells (132,039), the top 9,321 (9,408), spares apart
+   * - ``make handoff``
+     - HANDOFF PASS, 33 views
+     -
+
+The top's failing path starts at ``ld_valid`` and passes three hold buffers that the post-route ECO had put on it (``hold4775`` and ``hold4776`` behind the input, ``hold2480`` at the flop was there before). The flow's own report of the finished top gave +1.0 ps of setup on this path, sign-off -42.5 ps: the flow counted ``ld_valid``'s budget from a clock 43.6 ps earlier than sign-off did. The SDC counts every port budget from the register nearest the clock's mean arrival (``at_mean_arrival``), which is chosen when the SDC is read. The ECO session read the SDC onto the routed database before its SPEF, so that the choice was made on cell delays alone, and fell on ``spare_f9_flop``, a spare flop whose extracted clock arrives at 515.9 ps at SS. Sign-off reads the wires first and chose ``u_load_station.u_skid.out_data[190]``, at 559.5 ps. Timed with the SDC read after the SPEF, the same session shows -38.7 ps on the same path and chooses a register of the same skid. The ECO therefore saw ``ld_valid``'s setup at +53.7 ps and its hold as short, and its hold repair, which may spend setup down to zero, spent it on that input. In run 39 the two choices happened to agree (+4.5 ps in the flow, +5.0 ps in sign-off). Flat timing, which chooses among every register of the engine, took a tile register at 541.5 ps, and missed by 24.5 ps. Commit 537fea2 reads the SPEF before the SDC in the top's two post-route sessions. The top's earlier stages are unchanged (its tree stage reads the SDC again on estimated wires), and so are the partitions' sessions, whose databases are frozen.
+
+Run 42
+~~~~~~
+
+Run 42 is a trial of commit 537fea2 on run 41's databases, not a release call: a copy of run 41's checkout and build folder with the two post-route scripts of that commit, in which ``make bse_top-backend bse_top-views THREADS=8`` ran the top's finish stage again from run 41's routed database, then ``signoff run signoff/bse_top.toml`` without ``--record`` in a folder of its own, and ``make flat-timing``.
+
+- With the SDC read after the SPEF, the ECO saw +16.4 ps of setup before its repair (run 41's session: +53.7 ps), and its hold repair added 141 cells (251). The finished top had +18.0 ps of setup and +9.0 ps of hold at FF in the flow's own report, with no slew or capacitance miss and no router marker.
+- Sign-off: the slack check passes, at +14.2 ps of setup at SS and +9.0 ps of hold at FF (run 41: -42.5 and +7.5 ps; run 39: +5.0 and +5.7 ps), and so do DRC, LVS, the electrical, structure, bench, SDC and mutant checks; cell area 1,207 um2. The run ended SIGNOFF FAIL on two checks that the copy could not serve: ``levels``, because the copied build folder held no sign-off run of the partitions, and ``record``, which compared the new top with run 41's record of the failing one. Without the partitions' runs their power was left out of the top's, so its power and drop figures (4.77 mW, 0.59%) are not the engine's. A run of ``levels``, ``power`` and ``ir`` alone, with run 41's partition runs copied in, TRIAL_LEVELS.
+- Flat timing passes: +11.3 ps of setup (the curve's ``sum_pnl[44]``, as in run 39) and +4.9 ps of hold in both modes at SS and FF. The four tiles' mean register arrivals are within 7.2 ps of each other at SS and at FF.
 
 Run 39
 ~~~~~~

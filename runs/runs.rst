@@ -416,3 +416,23 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      -
      -
      - doc/integration.rst (Results on release 1.1)
+   * - 41
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit ae5d3b2), one call with the release runs; partitions byte-identical to run 39, models at the measured clock slews; the top fails sign-off on ``ld_valid``, whose budget the ECO counted from a spare flop's clock chosen before the wires were read
+     - +18.3 (tile), +11.3 (curve), -42.5 (top)
+     - -6,935 (top)
+     - +4.9, +9.4, +7.5
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,887.4, 2,959.9, 1,215.0 (sign-off)
+     - runs/release.rst (Run 41)
+   * - 42
+     - ``bse_top``
+     - trial: run 41's top from its routed database through the finish stage with the SDC read after the SPEF (commit 537fea2), then ``signoff run`` without ``--record`` and flat timing
+     - +14.2 (sign-off's slack check; flow +18.0)
+     - 0
+     - +9.0
+     - 0
+     - 0 (DRC and LVS clean)
+     - 1,207 (sign-off)
+     - runs/release.rst (Run 42)
