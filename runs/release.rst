@@ -83,7 +83,7 @@ Run 42
 Run 42 is a trial of commit 537fea2 on run 41's databases, not a release call: a copy of run 41's checkout and build folder with the two post-route scripts of that commit, in which ``make bse_top-backend bse_top-views THREADS=8`` ran the top's finish stage again from run 41's routed database, then ``signoff run signoff/bse_top.toml`` without ``--record`` in a folder of its own, and ``make flat-timing``.
 
 - With the SDC read after the SPEF, the ECO saw +16.4 ps of setup before its repair (run 41's session: +53.7 ps), and its hold repair added 141 cells (251). The finished top had +18.0 ps of setup and +9.0 ps of hold at FF in the flow's own report, with no slew or capacitance miss and no router marker.
-- Sign-off: the slack check passes, at +14.2 ps of setup at SS and +9.0 ps of hold at FF (run 41: -42.5 and +7.5 ps; run 39: +5.0 and +5.7 ps), and so do DRC, LVS, the electrical, structure, bench, SDC and mutant checks; cell area 1,207 um2. The run ended SIGNOFF FAIL on two checks that the copy could not serve: ``levels``, because the copied build folder held no sign-off run of the partitions, and ``record``, which compared the new top with run 41's record of the failing one. Without the partitions' runs their power was left out of the top's, so its power and drop figures (4.77 mW, 0.59%) are not the engine's. A run of ``levels``, ``power`` and ``ir`` alone, with run 41's partition runs copied in, TRIAL_LEVELS.
+- Sign-off: the slack check passes, at +14.2 ps of setup at SS and +9.0 ps of hold at FF (run 41: -42.5 and +7.5 ps; run 39: +5.0 and +5.7 ps), and so do DRC, LVS, the electrical, structure, bench, SDC and mutant checks; cell area 1,207 um2. The run ended SIGNOFF FAIL on two checks that the copy could not serve: ``levels``, because the copied build folder held no sign-off run of the partitions, and ``record``, which compared the new top with run 41's record of the failing one. Without the partitions' runs their power was left out of the top's, so its power and drop figures (4.77 mW, 0.59%) are not the engine's. A run of ``levels``, ``power`` and ``ir`` alone (``--only``, SIGNOFF PARTIAL), with run 41's partition runs copied in, passes all three: 204.01 mW, drop 1.310% on VDD and 1.252% on VSS, both partitions' runs PASS.
 - Flat timing passes: +11.3 ps of setup (the curve's ``sum_pnl[44]``, as in run 39) and +4.9 ps of hold in both modes at SS and FF. The four tiles' mean register arrivals are within 7.2 ps of each other at SS and at FF.
 
 Run 39
