@@ -144,6 +144,34 @@ proc load_checkpoint {odb corners} {
   set_thread_count $::threads
 }
 
+# The SDC picks the register that every port budget counts from when it is
+# read (at_mean_arrival), from the clock arrivals that the session has then.
+# A stage that repairs or reports against port budgets on routed wires loads
+# the database with this, reads the wires, and reads the SDC after them, as
+# the sign-off command does.
+proc load_database {odb corners} {
+  read_timing_libs $corners
+  read_db $odb
+  apply_layer_rc
+  apply_routing_layers
+  set_thread_count $::threads
+}
+
+# Global routing needs the clock nets marked, since the SDC that defines the
+# clocks is read only after it.
+proc require_clock_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 32 "No net of the database is marked as a clock net."
+  }
+  puts "Clock nets in the database: $count"
+}
+
 proc make_outline {die core} {
   initialize_floorplan -site $::site -die_area $die -core_area $core
   source $::platform_dir/openRoad/make_tracks.tcl

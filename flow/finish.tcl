@@ -1,12 +1,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint $build_dir/6_3_route.odb {slow fast}
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+load_database $build_dir/6_3_route.odb {slow fast}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_3_route.spef
 }
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # POST-ROUTE HOLD
 

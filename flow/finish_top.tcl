@@ -1,20 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-
-# The SPEF is read before the SDC. The SDC counts every port budget from the
-# register nearest the clock's mean arrival (at_mean_arrival), chosen when it
-# is read. Read onto a database without wires, as load_checkpoint does, the
-# choice in run 41 fell on a spare flop whose extracted clock came 43.6 ps
-# before that of the register that sign-off chose on its extracted wires:
-# the ECO then saw ld_valid's hold as short and its setup as 43.6 ps better
-# than it was, and its hold buffers left -42.5 ps in sign-off. The sign-off
-# command and the mode SDCs (views_sdc.tcl) read the wires first.
-read_timing_libs {slow fast}
-read_db $build_dir/6_3_route.odb
-apply_layer_rc
-apply_routing_layers
-set_thread_count $::threads
+load_database $build_dir/6_3_route.odb {slow fast}
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_3_route.spef
 }

@@ -2,14 +2,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
 
-# The SDC is read once the final wires are extracted (EXTRACTED TIMING), so
-# that its port budgets count from the register that sign-off chooses on the
-# same wires (finish_top.tcl). Nothing before that times the design.
-read_timing_libs {slow fast}
-read_db $build_dir/6_4_eco.odb
-apply_layer_rc
-apply_routing_layers
-set_thread_count $::threads
+# The SDC is read once the final wires are extracted (EXTRACTED TIMING).
+# Nothing before that times the design.
+load_database $build_dir/6_4_eco.odb {slow fast}
 set block [ord::get_db_block]
 
 set file [open $build_dir/6_4_eco.rpt]

@@ -8,8 +8,8 @@ if {$stage ni {global detailed}} {
 }
 
 if {$stage eq "global"} {
-  load_checkpoint $build_dir/6_1_cts.odb {slow fast}
-  set_propagated_clock [all_clocks]
+  load_database $build_dir/6_1_cts.odb {slow fast}
+  require_clock_nets
   set_dont_use $dont_use_cells
   set congestion $build_dir/6_2_groute_congestion.rpt
 
@@ -20,6 +20,8 @@ if {$stage eq "global"} {
   global_route -congestion_report_file $congestion -verbose
   set route_log [utl::teeStringEnd]
   estimate_parasitics -global_routing
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
 
   # REPAIR ON ROUTED WIRES
 
@@ -55,8 +57,7 @@ if {$stage eq "global"} {
   set checkpoint 6_2_groute
   write_checkpoint $checkpoint
 } else {
-  load_checkpoint $build_dir/6_2_groute.odb {slow fast}
-  set_propagated_clock [all_clocks]
+  load_database $build_dir/6_2_groute.odb {slow fast}
   set drc_report $build_dir/6_3_route_drc.rpt
 
   # DETAILED ROUTE
@@ -93,6 +94,8 @@ if {$stage eq "global"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_3_route.spef
   }
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # REPORTS

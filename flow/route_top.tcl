@@ -13,8 +13,8 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The port budgets in the SDC count from the built tree.
 set ::clock_tree_built 1
-load_checkpoint $build_dir/6_1_cts.odb {slow fast}
-set_propagated_clock [all_clocks]
+load_database $build_dir/6_1_cts.odb {slow fast}
+require_clock_nets
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set congestion $build_dir/6_2_groute_congestion.rpt
@@ -27,6 +27,8 @@ utl::teeStringBegin
 global_route -congestion_report_file $congestion -verbose
 set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPAIR ON ROUTED WIRES
 
