@@ -79,7 +79,7 @@ Top-level ports
 
 Outside test, ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is don't-care. ``scan_out`` is undefined in functional use.
 
-Both streams use valid/ready: a beat moves on a rising ``core_clk`` edge where valid and ready are both high. Once ``res_valid`` is high it stays high, with ``res_last`` and ``res_data`` unchanged, until the beat moves. ``ld_ready`` may rise and fall at any time.
+Both streams use valid/ready: a beat moves on a rising ``core_clk`` edge where valid and ready are both high. Once ``res_valid`` is high it stays high, with ``res_last`` and ``res_data`` unchanged, until the beat moves. The load source may lower ``ld_valid`` or change ``ld_data`` before a beat has moved. ``ld_ready`` may rise and fall at any time.
 
 Resets
 ------
@@ -114,27 +114,27 @@ Reset of the core domain alone:
 Reset of the fabric domain alone:
 
 - The AHB registers return to their reset values. ``ahb_hreadyout`` is low from the first ``fab_clk`` edge at which the synchronized reset acts until it is released.
-- An AHB address phase that is accepted on the bus (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) while the slave is held in reset is not lost silently: after release its data phase ends with an ERROR response.
+- The slave stays in reset for three ``fab_clk`` edges after ``fab_rst_n`` rises (four when the synchronizer's first stage misses the rise), and an address phase accepted (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) on one of those edges, or while ``fab_rst_n`` is low, ends with ERROR.
 - ``ahb_hready`` must be high on at least one ``fab_clk`` edge while ``fab_rst_n`` is low, as it is on an interconnect with no open data phase. The slave's address-phase register is not reset, so it takes its first defined value from the bus.
 - A command that the core has not yet taken is dropped. A command that the core has taken runs to completion (a run or a load goes on).
 - The core sees the raw ``fab_rst_n`` within 3 core cycles, before the fabric registers clear, so it never takes a command from registers that are clearing.
 
-With both resets asserted together the engine is in its reset state when both are released. An access in the first cycle after either reset ends is handled normally, subject to the rules above.
+With both resets asserted together the engine is in its reset state when both are released. An access in the first cycle after either reset has passed its synchronizer is handled normally, subject to the rules above.
 
 AHB-Lite register slave
 -----------------------
 
-The slave follows AMBA AHB-Lite. Only 32-bit transfers (``ahb_hsize`` = 2) to word-aligned addresses are accepted. ``ahb_haddr[1:0]`` is ignored. An IDLE or BUSY transfer gets a zero-wait OKAY and has no effect. A transfer is answered with the usual two-cycle ERROR response (first cycle ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, second with both 1) in these cases:
+The slave follows AMBA AHB-Lite. Only 32-bit transfers (``ahb_hsize`` = 2) are accepted, and ``ahb_haddr[1:0]`` is ignored. An IDLE or BUSY transfer gets a zero-wait OKAY and has no effect. A transfer is answered with the usual two-cycle ERROR response (first cycle ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, second with both 1) in these cases:
 
 - ``ahb_hsize`` is not 2,
 - the address is not in the map,
 - a write to a read-only register,
 - a write to ``CTRL`` with more than one command bit set,
 - a write to ``CTRL`` with a command bit set while ``STATUS.ready`` reads 0,
-- a write to ``TCOUNTn`` of a value above 1024,
+- a write to ``TCOUNTn`` whose field [10:0] is above 1024,
 - an address phase accepted while the slave was in reset (see above).
 
-A transfer answered with ERROR changes no register. A read returns OKAY with no wait state. A write to ``CTRL``, ``RUN``, ``LOAD`` or ``TCOUNTn`` while a command handshake is open (``STATUS.pending`` = 1) is held with wait states (``ahb_hreadyout`` low) until the handshake closes, and then completes. If the core enters reset during those wait states the write ends as if it had started then (a ``CTRL`` command gets ERROR, a configuration write completes).
+A transfer answered with ERROR changes no register. A read returns OKAY with no wait state, and every write other than one answered with ERROR for its address or size takes one wait state before its response. A write to ``CTRL``, ``RUN``, ``LOAD`` or ``TCOUNTn`` while a command handshake is open (``STATUS.pending`` = 1) is held with wait states (``ahb_hreadyout`` low) until the handshake closes, and then completes. If the core enters reset during those wait states, the write is handled when the handshake closes: a ``CTRL`` command gets ERROR if ``STATUS.ready`` reads 0 by then and is otherwise dropped by the reset, and a configuration write completes.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -192,7 +192,7 @@ Commands
 
 A write to ``CTRL`` with one command bit set opens a four-phase handshake with the core. The command and the contents of ``RUN``, ``LOAD`` and ``TCOUNTn`` are captured by the core when it takes the command, so they may be rewritten as soon as ``STATUS.pending`` reads 0. A write of zero to ``CTRL`` has no effect.
 
-- ``start``: accepted when the core is idle (not running, loading or aborting). It runs scenarios ``first`` to ``first + count - 1``, numbered mod 256, with each tile holding the cashflow count of its ``TCOUNTn``. ``DONE`` is cleared. Otherwise the command is rejected.
+- ``start``: accepted when the core is idle (not running, loading or aborting). It runs scenarios ``first`` to ``first + count - 1``, numbered mod 256, with each tile holding the cashflow count of its ``TCOUNTn``. ``DONE`` is cleared, and can still read the previous run's count until the first snapshot after the start (Status). Otherwise the command is rejected.
 - ``load``: accepted when the core is idle. It receives ``beats`` beats on the load stream as ``LOAD`` directs. Otherwise rejected.
 - ``abort``: while running, stops the run (see Abort). While loading, ends the load after the beat in progress, and the remaining beats are not taken. While idle or aborting, no effect.
 - ``clear``: clears ``ERRORS`` and the tiles' sticky flags, in any state.
@@ -207,12 +207,12 @@ Status
 - ``pending``: a command handshake is open. It is set by the write to ``CTRL`` that opens it.
 - ``busy``: ``pending`` or ``running`` or ``loading`` or ``aborting``. Note that busy reads 1 from the first read after the ``CTRL`` write that carried an accepted ``start`` or ``load`` until that run or load has ended, with no gap in between. Polling ``busy`` until it reads 0 is the way to wait for the end of a run or load.
 
-``ERRORS`` bits pass two-stage synchronizers one by one, which is safe because each bit only rises until a ``clear``. ``DONE`` is copied from the core by a snapshot handshake, so it reads a value that the core held at one instant, never a mixture. It can lag the core by a few fabric cycles during a run. Once a ``STATUS`` read has shown busy at 0 after a run or an abort, with no reset of either side since its start, every later read of ``DONE`` returns the final count of that run until the next start or reset.
+``ERRORS`` bits pass two-stage synchronizers one by one, which is safe because each bit only rises until a ``clear``. ``DONE`` is copied from the core by a snapshot handshake, so it reads a value that the core held at one instant, never a mixture. It lags the core's count by at most 16 fabric cycles. Once a ``STATUS`` read has shown busy at 0 after a run or an abort, with no reset of either side since its start, every later read of ``DONE`` returns the final count of that run until the next start or reset.
 
 Load stream
 -----------
 
-A ``load`` command receives ``LOAD.beats + 1`` beats of 256 bits. Each beat carries words for consecutive addresses of the target, starting at ``LOAD.address`` and wrapping within the target's size. ``ld_ready`` is low outside a load, while the core is in reset, and after the last beat. The load unit takes at most one beat in every 2 cycles (scenario table) or every 4 cycles (other targets).
+A ``load`` command receives ``LOAD.beats + 1`` beats of 256 bits. Each beat carries words for consecutive addresses of the target, starting at ``LOAD.address`` and wrapping within the target's size. ``ld_ready`` is low outside a load, while the core is in reset, and after the last beat. The load unit takes at most one beat in every 2 cycles (scenario table) or every 4 cycles (other targets). The load station's two-entry buffer in front of it takes beats in consecutive cycles until it is full.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +402,7 @@ Each tile keeps four sticky flags, reported in ``ERRORS``. A flag is set by the 
      - a ``first`` cashflow whose tag is already open
      - the open bond restarts from this cashflow, without a result for the earlier part
 
-A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. When every slot is open it is dropped with flag 0 like any other opening cashflow. A ``first`` cashflow whose tag is open takes the reopened case even when every slot is open, since it reuses its own slot. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen.
+A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. When every slot is open it is dropped with flag 0 like any other opening cashflow. A ``first`` cashflow whose tag is open takes the reopened case even when every slot is open, since it reuses its own slot. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen. A clear removes the flags of every event before it, also those whose scenario ends after the clear.
 
 Concurrent requests
 -------------------
@@ -483,7 +483,7 @@ A node pair is written into the tile's curve table within 5 cycles of the curve 
 Return
 ~~~~~~
 
-A message is two beats on ``rt_data``: beat 0 is bits [63:32], beat 1 bits [31:0]. Beats are counted from beat 0 after reset at both ends. A tile sends a message only while it holds a credit, and the curve returns one credit (a one-cycle pulse of ``rt_credit``) for each message that it has taken from its input buffer. Each tile starts with 4 credits after reset.
+A message is two beats on ``rt_data``, in consecutive cycles: beat 0 is bits [63:32], beat 1 bits [31:0]. Beats are counted from beat 0 after reset at both ends. A tile sends a message only while it holds a credit, and the curve returns one credit (a one-cycle pulse of ``rt_credit``) for each message that it has taken from its input buffer. Each tile starts with 4 credits after reset.
 
 .. list-table::
    :header-rows: 1
@@ -500,7 +500,7 @@ A message is two beats on ``rt_data``: beat 0 is bits [63:32], beat 1 bits [31:0
      - PV, signed
    * - end marker
      - 1 on both beats
-     - scenario
+     - scenario (free in an abort marker)
      - 0 end of scenario, 1 abort
      - [35:32] the tile's sticky flags, others 0
 

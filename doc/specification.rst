@@ -246,6 +246,8 @@ A handshake returns to idle, with no spurious or corrupted command, when either 
 - The AHB slave holds ``ahb_hreadyout`` low in its own reset. Its address-phase register samples the bus whenever ``ahb_hready`` is high and is not cleared by the reset, so an access that the bus accepted during the reset is known after release and ends with ERROR.
 - ``STATUS.busy`` includes a fabric-side pending flag that is set by the ``CTRL`` write and held until the acknowledge returns. The core raises its running or loading state four core cycles (more than one fabric cycle) before its acknowledge, so busy never reads 0 between an accepted start and the end of the run.
 
+The snapshot loop bounds how far DONE lags the core's count. The count reaches the register that a snapshot reads one core cycle after it changes. A change that just misses a take waits one whole loop for the next: three fabric edges for the fabric side to see the acknowledge and lower the request, three core edges for the core to see it low and lower the acknowledge, three fabric edges to raise the request again and three core edges to take it. The fabric side loads DONE on the third fabric edge after that take. This gives at most nine fabric and seven core cycles (28.7 ns at the rated clocks). Each of the five synchronizers on the way can miss an edge once, which adds three fabric and two core cycles, so the lag is at most 12 fabric and 9 core cycles, 38.0 ns or 16 fabric cycles.
+
 At the end of a run the core keeps its running flag up until five core cycles after it has taken the first DONE snapshot that follows the end. The snapshot handshake runs freely, and the core takes a snapshot on the third core edge after the fabric edge that raised the request (two synchronizer stages, then the take), so the take lies between two and three core cycles after a fabric edge. The fabric side first samples the acknowledge on its next edge, which comes at most one fabric cycle after the take, and less than one fabric cycle minus two core cycles after it once the fabric cycle is longer than three core cycles. The fabric side therefore loads DONE no later than the edge at which it first sees running low whenever the fabric period is shorter than seven core periods (6.2 ns). At the stated 2.5 ns the acknowledge is sampled at least 1.9 ns before running falls, even when the fabric edge right after the take misses it. The wider range does not widen the interface, whose minimum reset lengths below are derived for a 2.5 ns fabric clock.
 
 This order is not visible to a host. Because running falls only after the snapshot has been taken, DONE is loaded at most one fabric cycle after the edge at which running is first seen low, even with a shorter hold, and a host reads DONE at least one transfer after the ``STATUS`` read that shows busy at 0. The order is therefore checked inside the design, at a fabric period between five and seven core periods, where a hold of three cycles fails.
