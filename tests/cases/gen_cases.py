@@ -480,6 +480,41 @@ def unequal(rng):
     return book
 
 
+def clear_pair(rng, name, lengths, scenarios, stray_counted):
+    # Each tile holds a legal book followed by one cashflow of a tag that no bond of the book opens.
+    tags = list(range(256))
+    rng.shuffle(tags)
+    legal = []
+    for length in lengths:
+        if length < 4:
+            legal.append(in_sequence([(tags.pop(), 1), (tags.pop(), length - 1)]))
+        else:
+            legal.append(groups_of(rng, tags, length, 12))
+    slots = [body + [(tags.pop(), False, False)] for body in legal]
+    book = make_book(name, rng, slots, scenarios, 0, scenarios)
+    check_clean({"slots": legal, "tcount": [len(body) for body in legal]})
+    if not stray_counted:
+        book["tcount"] = [len(body) for body in legal]
+    return book
+
+
+# The books of each pair take the same seed, so they hold the same memory image and differ in TCOUNTn alone.
+def clear(rng):
+    return clear_pair(rng, "clear", (3, 30, 60, 150), 8, False)
+
+
+def clear_stray(rng):
+    return clear_pair(rng, "clear_stray", (3, 30, 60, 150), 8, True)
+
+
+def sweep(rng):
+    return clear_pair(rng, "sweep", (2, 12, 28, 60), 2, False)
+
+
+def sweep_stray(rng):
+    return clear_pair(rng, "sweep_stray", (2, 12, 28, 60), 2, True)
+
+
 def empty(rng):
     return make_book("empty", rng, [[], [], [], []], 4, 5, 4)
 
@@ -492,7 +527,8 @@ def wrap(rng):
 
 
 BOOKS = [(workload, 1), (small, 2), (tiny, 3), (burst, 4), (singles, 5), (onebond, 6), (ends, 7), (errors, 8),
-         (unequal, 9), (empty, 10), (wrap, 11)]
+         (unequal, 9), (empty, 10), (wrap, 11), (clear, 12), (clear_stray, 12),
+         (sweep, 13), (sweep_stray, 13)]
 
 
 def main():
@@ -501,7 +537,7 @@ def main():
         write_book(book)
         outcome = write_expect(book)
         results = sum(len(run["results"][tile]) for run in outcome["scenarios"] for tile in range(4))
-        print("%-9s tcount %-20s scenarios %3d  results %5d  errors %05x" % (
+        print("%-11s tcount %-20s scenarios %3d  results %5d  errors %05x" % (
             book["name"], book["tcount"], book["count"], results, outcome["errors"]))
 
 
