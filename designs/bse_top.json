@@ -81,7 +81,8 @@
       "+test=fab_reset",
       "+test=reset_handshake",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +fab_phase_ps=700",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6 +fab_phase_ps=1900"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6 +fab_phase_ps=1900",
+      "+test=clear"
     ]
   },
   "spec": "doc/specification.rst",

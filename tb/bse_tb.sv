@@ -490,6 +490,7 @@ module bse_tb;
     logic overlap;    // a fabric reset fell or was held during the transfer
     logic [15:0] waits;
     logic [31:0] rdata;
+    longint cycle;    // core cycle at which the data phase ended
   } ahb_reply_t;
 
   ahb_request_t ahb_requests [$];
@@ -597,6 +598,7 @@ module bse_tb;
             ahb_replies[data_index].error = error_open;
             ahb_replies[data_index].rdata = ahb_hrdata;
             ahb_replies[data_index].waits = 16'(waits);
+            ahb_replies[data_index].cycle = core_cycle;
             if (fab_reset_falls != falls_at_start[data_index]) begin
               ahb_replies[data_index].overlap = 1'b1;
             end
@@ -2255,11 +2257,108 @@ module bse_tb;
     end
   endtask
 
+  // TEST: CLEAR WITH FLAGS IN FLIGHT
+  // Each pair of books holds one memory image. The _stray book counts one more cashflow in every tile, of a tag that
+  // no bond of the tile opens, so every scenario of it sets flag 1 in every tile.
+  localparam int SWEEP_SCENARIOS = 2;
+  localparam int SWEEP_STALL = 256;    // core cycles, longer than a whole sweep run
+
+  // Starts count scenarios of the current book and writes clear once delay core cycles have passed since the start
+  // write ended. distance is the number of core cycles between the ends of the two writes.
+  task automatic clear_into_run(input int count, input int delay, input int stall, output int distance);
+    longint origin;
+    start_run(0, count);
+    origin = ahb_replies[0].cycle;
+    wait (core_cycle >= origin + longint'(delay));
+    command_ok(CMD_CLEAR);
+    distance = int'(ahb_replies[0].cycle - origin);
+    expected_errors = '0;
+    if (stall > 0) begin
+      res_ready_want = 1'b0;
+      repeat (stall) @(posedge core_clk);
+      res_ready_want = 1'b1;
+    end
+  endtask
+
+  // One point a core cycle, from the end of the start write to the last total of a run with no clear.
+  task automatic sweep_clear(input int span, input int stall);
+    string mode = stall > 0 ? "res_ready stalled" : "res_ready high";
+    bit reached [int];
+    int distance;
+    int nearest = 1 << 30;
+    int farthest = 0;
+    for (int delay = 0; delay <= span; delay++) begin
+      step = $sformatf("flags before a clear %0d core cycles into a run, %s", delay, mode);
+      read_book("sweep_stray");
+      start_run(0, 1);
+      finish_run(1, 0);
+
+      step = $sformatf("clear %0d core cycles into a run, %s", delay, mode);
+      read_book("sweep");
+      clear_into_run(SWEEP_SCENARIOS, delay, stall, distance);
+      finish_run(SWEEP_SCENARIOS, 0);
+      reached[distance] = 1'b1;
+      nearest = distance < nearest ? distance : nearest;
+      farthest = distance > farthest ? distance : farthest;
+    end
+    $display("clear swept with %s: %0d points, clear written %0d to %0d core cycles after the start (%0d distinct)",
+             mode, span + 1, nearest, farthest, reached.num());
+  endtask
+
+  task automatic test_clear();
+    longint origin;
+    int distance;
+    int span;
+
+    // flags left by one run, cleared 85 cycles into the next
+    read_book("clear_stray");
+    load_book();
+    step = "stray cashflows in every tile";
+    run_book(0, 1);
+    if (expected_errors != 32'h0000_2222) begin
+      fail($sformatf("the clear_stray book gives flags %05h, not flag 1 in every tile", expected_errors));
+    end
+
+    step = "clear 85 core cycles into a run of eight scenarios";
+    read_book("clear");
+    clear_into_run(8, 85, 0, distance);
+    expect_errors_reg();
+    finish_run(8, 4);
+
+    // Scenarios that start after the clear has reached the tiles set the flags again.
+    step = "flags set in scenarios after a clear";
+    read_book("clear_stray");
+    start_run(0, 8);
+    wait (totals_seen >= 1);
+    command_ok(CMD_CLEAR);
+    expected_errors = '0;
+    finish_run(8, 4);
+
+    step = "sweep run with no clear";
+    clear_errors();
+    read_book("sweep_stray");
+    load_book();
+    read_book("sweep");
+    start_run(0, SWEEP_SCENARIOS);
+    origin = ahb_replies[0].cycle;
+    finish_run(SWEEP_SCENARIOS, 4);
+    span = int'(total_cycles[SWEEP_SCENARIOS - 1] - origin);
+
+    sweep_clear(span, 0);
+    sweep_clear(span, SWEEP_STALL);
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     real limit_us;
+    string name;
     if (!$value$plusargs("watchdog_us=%f", limit_us)) begin
       limit_us = 150.0;
+
+      // The clear run is about 500 short runs back to back.
+      if ($value$plusargs("test=%s", name) && name == "clear") begin
+        limit_us = 600.0;
+      end
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: no verdict after %0.0f us", limit_us));
@@ -2377,6 +2476,15 @@ module bse_tb;
     if (test_name == "reset_handshake") begin
       test_known = 1'b1;
       test_reset_handshake();
+      end_test();
+    end
+  end
+
+  initial begin : clear_test
+    wait (test_ready);
+    if (test_name == "clear") begin
+      test_known = 1'b1;
+      test_clear();
       end_test();
     end
   end
