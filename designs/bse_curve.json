@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5 +fab_phase_ps=700",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6 +fab_phase_ps=1900"
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+6 +fab_phase_ps=1900",
+      "+test=clear"
     ],
     "instance": "dut.u_curve"
   },
