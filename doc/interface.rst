@@ -402,7 +402,7 @@ Each tile keeps four sticky flags, reported in ``ERRORS``. A flag is set by the 
      - a ``first`` cashflow whose tag is already open
      - the open bond restarts from this cashflow, without a result for the earlier part
 
-A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. When every slot is open it is dropped with flag 0 like any other opening cashflow. A ``first`` cashflow whose tag is open takes the reopened case even when every slot is open, since it reuses its own slot. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen. A clear removes the flags of every event before it, also those whose scenario ends after the clear.
+A bond with ``first`` and ``last`` on one cashflow opens and closes at once, giving one result. When every slot is open it is dropped with flag 0 like any other opening cashflow. A ``first`` cashflow whose tag is open takes the reopened case even when every slot is open, since it reuses its own slot. The flags of a tile reach ``ERRORS`` with the end of the scenario in which they were set, so they are visible at the latest when ``running`` has fallen. A clear removes the flags of every event before it, also those whose scenario ends after the clear. A tile takes the clear when the clear's configuration word reaches it, behind the broadcast words already queued, and an event in the tile before that is removed with the others. During a run a tile takes a second clear only after the curve partition has received a marker that the tile formed after the first (Return).
 
 Concurrent requests
 -------------------
@@ -476,7 +476,7 @@ One word a cycle when ``bc_valid`` is high, with no backpressure. Every tile see
      - configuration
      - target tile
      - 0
-     - [10:0] cashflow count, [16] start, [17] abort, [18] clear
+     - [10:0] cashflow count, [16] start, [17] abort, [18] clear, [19] clear epoch
 
 A node pair is written into the tile's curve table within 5 cycles of the curve partition's output register. A tile starts scenario s when it has issued every cashflow of the scenario before it and has received the commit of s, so consecutive scenarios follow with no gap. At most two committed scenarios wait in a tile.
 
@@ -502,6 +502,8 @@ A message is two beats on ``rt_data``, in consecutive cycles: beat 0 is bits [63
      - 1 on both beats
      - scenario (free in an abort marker)
      - 0 end of scenario, 1 abort
-     - [35:32] the tile's sticky flags, others 0
+     - [36] clear epoch, [35:32] the tile's sticky flags, others 0
 
 A tile sends exactly one end marker for each scenario that it started, after all of its results for that scenario and before any result of the next. An empty tile (count 0) sends only end markers.
+
+A tile clears its sticky flags when it takes a configuration word with clear set, and every marker that it forms from then on carries that word's clear epoch. The curve partition flips a tile's epoch with each clear word that it sends to the tile, and it adds a marker's flags to ``ERRORS`` only when the marker's epoch is the one last sent and no clear waits to be sent to that tile. Because the epoch is one bit, a clear word that is sent during a run or an abort must be followed by a marker with its epoch before the tile's next clear word is sent. While the engine is idle no marker is on its way, and clear words go out at once.

@@ -84,6 +84,8 @@ module bse_curve (
   logic        total_bank;
   logic        abort_done;
   logic [15:0] tile_flags;
+  logic [3:0]  marker_taken;
+  logic [3:0]  marker_epoch;
   logic        config_valid;
   logic        config_take;
   logic [1:0]  config_tile;
@@ -101,6 +103,8 @@ module bse_curve (
     .total_sent   (total_sent),
     .abort_done   (abort_done),
     .tile_flags   (tile_flags),
+    .marker_taken (marker_taken),
+    .marker_epoch (marker_epoch),
     .config_take  (config_take),
     .running      (sts_running),
     .aborting     (sts_aborting),
@@ -329,7 +333,9 @@ module bse_curve (
     .total_sent   (total_sent),
     .total_bank   (total_bank),
     .abort_done   (abort_done),
-    .tile_flags   (tile_flags)
+    .tile_flags   (tile_flags),
+    .marker_taken (marker_taken),
+    .marker_epoch (marker_epoch)
   );
 
 endmodule

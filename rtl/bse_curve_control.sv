@@ -11,6 +11,8 @@ module bse_curve_control (
   input  logic        total_sent,
   input  logic        abort_done,
   input  logic [15:0] tile_flags,
+  input  logic [3:0]  marker_taken,
+  input  logic [3:0]  marker_epoch,
   input  logic        config_take,
   output logic        running,
   output logic        aborting,
@@ -96,13 +98,27 @@ module bse_curve_control (
   end
 
   // STICKY ERRORS
+  // A tile's flags count only from markers that it formed after the last clear word
+  // sent to it. Markers formed before that word reached the tile are still on their
+  // way after the clear, and their flags belong to events before it.
+  logic [3:0]  pending_clear;
+  logic [3:0]  epoch_sent;                   // epoch of the last clear word to each tile
+  logic [15:0] fresh_flags;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      fresh_flags[4 * n +: 4] = (marker_epoch[n] == epoch_sent[n] && !pending_clear[n])
+                                ? tile_flags[4 * n +: 4] : 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       errors <= 17'd0;
     end else if (take_clear) begin
-      errors <= {1'b0, tile_flags};
+      errors <= 17'd0;
     end else begin
-      errors <= errors | {reject, tile_flags};
+      errors <= errors | {reject, fresh_flags};
     end
   end
 
@@ -110,13 +126,18 @@ module bse_curve_control (
   // Clear words go first, then start words, then abort words, so a tile always sees
   // its start before its abort.
   logic [43:0] tcount;
-  logic [3:0]  pending_clear;
   logic [3:0]  pending_start;
   logic [3:0]  pending_abort;
+  logic [3:0]  unconfirmed;                  // clear word sent in a run, no marker after it yet
+  logic [3:0]  clear_ready;
   logic [11:0] pending;
   logic [11:0] grant;
 
-  assign pending = {pending_abort, pending_start, pending_clear};
+  // The epoch is one bit, so a tile gets its next clear word only once a marker formed
+  // after the last one has arrived, or once the engine is idle and no marker is on its
+  // way. Until then the tile's flags are dropped.
+  assign clear_ready = pending_clear & ~unconfirmed;
+  assign pending = {pending_abort, pending_start, clear_ready};
   assign grant = pending & (~pending + 12'd1);
   assign config_valid = pending != 12'd0;
 
@@ -136,7 +157,8 @@ module bse_curve_control (
   assign send_clear = grant[3:0] != 4'd0;
   assign send_start = grant[7:4] != 4'd0;
   assign send_abort = grant[11:8] != 4'd0;
-  assign config_data = {45'd0, send_clear, send_abort, send_start, 5'd0, tcount[11 * config_tile +: 11]};
+  assign config_data = {44'd0, !epoch_sent[config_tile], send_clear, send_abort, send_start, 5'd0,
+                        tcount[11 * config_tile +: 11]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -165,6 +187,32 @@ module bse_curve_control (
         pending_abort <= 4'hf;
       end else if (config_take) begin
         pending_abort <= pending_abort & ~grant[11:8];
+      end
+    end
+  end
+
+  // CLEAR EPOCHS
+  logic quiet;                               // no marker on its way
+  logic [3:0] clear_sent;
+
+  assign quiet = !running && !aborting;
+  assign clear_sent = config_take ? grant[3:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_sent <= 4'd0;
+      unconfirmed <= 4'd0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (clear_sent[n]) begin
+          epoch_sent[n] <= !epoch_sent[n];
+        end
+
+        if (clear_sent[n] && !quiet) begin
+          unconfirmed[n] <= 1'b1;
+        end else if (quiet || (marker_taken[n] && marker_epoch[n] == epoch_sent[n])) begin
+          unconfirmed[n] <= 1'b0;
+        end
       end
     end
   end

@@ -21,7 +21,9 @@ module bse_curve_result (
   output logic         total_sent,
   output logic         total_bank,
   output logic         abort_done,
-  output logic [15:0]  tile_flags
+  output logic [15:0]  tile_flags,
+  output logic [3:0]   marker_taken,
+  output logic [3:0]   marker_epoch
 );
 
   // Merged items not yet sent or dropped. The merge stops when they could fill
@@ -86,7 +88,9 @@ module bse_curve_result (
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      tile_flags[4 * n +: 4] = (pop[n] && head_last[n]) ? head_data[64 * n + 32 +: 4] : 4'd0;
+      marker_taken[n] = pop[n] && head_last[n];
+      marker_epoch[n] = head_data[64 * n + 36];
+      tile_flags[4 * n +: 4] = marker_taken[n] ? head_data[64 * n + 32 +: 4] : 4'd0;
       abort_marker[n] = aborting && head_valid[n] && head_last[n] && (head_data[64 * n + 48 +: 8] == 8'd1);
     end
   end

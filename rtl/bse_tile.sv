@@ -47,6 +47,7 @@ module bse_tile #(
   logic        start;
   logic        abort;
   logic        clear;
+  logic        clear_epoch;
   logic [10:0] count;
 
   bse_tile_receive u_receive (
@@ -69,6 +70,7 @@ module bse_tile #(
     .start           (start),
     .abort           (abort),
     .clear           (clear),
+    .clear_epoch     (clear_epoch),
     .count           (count)
   );
 
@@ -289,6 +291,7 @@ module bse_tile #(
     .scan_en         (scan_en),
     .clear_slots     (start),
     .clear_flags     (clear),
+    .clear_epoch     (clear_epoch),
     .lookup_valid    (control_q[LAST][3]),
     .lookup_cashflow (control_q[LAST][2]),
     .lookup_end      (control_q[LAST][1]),

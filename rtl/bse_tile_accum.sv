@@ -8,6 +8,7 @@ module bse_tile_accum #(
   input  logic               scan_en,
   input  logic               clear_slots,
   input  logic               clear_flags,
+  input  logic               clear_epoch,
   input  logic               lookup_valid,
   input  logic               lookup_cashflow,
   input  logic               lookup_end,
@@ -46,6 +47,7 @@ module bse_tile_accum #(
   logic [SLOTS-1:0] slot_valid_q;
   logic [7:0]       slot_tag_q [SLOTS];
   logic [3:0]       flags_q;
+  logic             epoch_q;                 // epoch of the last clear taken
 
   // ACCUMULATE
   logic        write;
@@ -118,6 +120,7 @@ module bse_tile_accum #(
   logic             clear_all;
   logic             left_open;
   logic [3:0]       flags_next;
+  logic             epoch_next;
 
   assign valid_after = (slot_valid_q | ({SLOTS{open}} & slot_q)) & ~({SLOTS{close}} & slot_q);
   assign clear_all = (valid_q && (end_q || abort_q)) || clear_slots;
@@ -125,15 +128,18 @@ module bse_tile_accum #(
   assign left_open = valid_q && end_q && (|valid_after);
   assign flags_next = (clear_flags ? 4'd0 : flags_q)
                       | {valid_q && reopened_q, left_open, valid_q && unopened_q, valid_q && overflow_q};
+  assign epoch_next = clear_flags ? clear_epoch : epoch_q;
   assign release_drop = valid_q && drop_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= '0;
       flags_q <= 4'd0;
+      epoch_q <= 1'b0;
     end else begin
       slot_valid_q <= valid_next;
       flags_q <= flags_next;
+      epoch_q <= epoch_next;
     end
   end
 
@@ -221,12 +227,15 @@ module bse_tile_accum #(
   end
 
   // MESSAGE REGISTERS
+  // A marker carries the epoch of the clear that its flags follow, so the curve can
+  // drop flags that were formed before a later clear reached this tile.
   logic       result_write_q;
   logic       marker_write_q;
   logic [7:0] message_scenario_q;
   logic [7:0] message_tag_q;
   logic       message_abort_q;
   logic [3:0] message_flags_q;
+  logic       message_epoch_q;
 
   always_ff @(posedge pipe_clk) begin
     if (!rst_n) begin
@@ -240,12 +249,13 @@ module bse_tile_accum #(
     message_tag_q <= tag_q;
     message_abort_q <= abort_q;
     message_flags_q <= flags_next;
+    message_epoch_q <= epoch_next;
   end
 
   assign result_write = result_write_q;
   assign result_data = {message_scenario_q, message_tag_q, sum_q};
   assign marker_write = marker_write_q;
-  assign marker_data = {message_scenario_q, 7'd0, message_abort_q, 12'd0, message_flags_q, 32'd0};
+  assign marker_data = {message_scenario_q, 7'd0, message_abort_q, 11'd0, message_epoch_q, message_flags_q, 32'd0};
   assign busy = valid_q || write_back_q || result_write_q || marker_write_q;
 
 endmodule

@@ -19,6 +19,7 @@ module bse_tile_receive (
   output logic        start,
   output logic        abort,
   output logic        clear,
+  output logic        clear_epoch,
   output logic [10:0] count
 );
 
@@ -57,6 +58,7 @@ module bse_tile_receive (
   assign start = config_word && data_q[16];
   assign abort = config_word && data_q[17];
   assign clear = config_word && data_q[18];
+  assign clear_epoch = data_q[19];
   assign count = data_q[10:0];
 
   // MEMORY WRITE STAGE
