@@ -5,7 +5,8 @@
 # which read those runs. Beside them run the project's other checks: the
 # four-state simulation, the scan shift through every chain, the top's four
 # tiles against the frozen tile database, the spare cells, the cell counts,
-# flat timing across the hierarchy and the tile's Liberty against it. The
+# flat timing across the hierarchy, the tile's Liberty against it and the
+# finish stages' port-budget reference against sign-off's. The
 # hand-off views come last. Every step runs even when one before it fails, and
 # any failure fails the target at the end.
 # With RELEASE=1 each level also gets a run with the release bars, in a
@@ -15,7 +16,7 @@
 RELEASE ?= 0
 RELEASE_RUNS := $(if $(filter 1,$(RELEASE)),release-bse_tile release-bse_curve release-bse_top)
 SIGNOFF_RUNS := signoff-bse_tile signoff-bse_curve signoff-bse_top check-targets $(RELEASE_RUNS)
-SIGNOFF_CHECKS := xcheck scan-sims check-frozen check-spares cell-counts flat-timing liberty-vs-flat handoff
+SIGNOFF_CHECKS := xcheck scan-sims check-frozen check-spares cell-counts flat-timing liberty-vs-flat check-reference handoff
 SIGNOFF_STEPS := $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 SIGNOFF_OPTIONS ?= --record
 ifneq ($(filter --release,$(SIGNOFF_OPTIONS)),)
@@ -138,5 +139,6 @@ step-cell-counts: step-check-spares
 
 step-flat-timing: $(built_levels)
 step-liberty-vs-flat: step-flat-timing
+step-check-reference: step-liberty-vs-flat
 
-step-handoff: step-cell-counts step-liberty-vs-flat step-signoff-bse_top
+step-handoff: step-cell-counts step-check-reference step-signoff-bse_top
