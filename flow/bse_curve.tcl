@@ -1,7 +1,8 @@
 # OUTLINE
 
-# As tall as the two tile rows and the spine between them, as wide as the area
-# model needs. The spine centre sets where the broadcast and return pins go.
+# As tall as the two tile rows and the spine between them, and as wide as the
+# area model needed at RTL freeze (43.47 um die). The spine centre sets where
+# the broadcast and return pins go.
 set spine 10.0
 set file [open [file dirname $build_dir]/bse_tile/2_floorplan.rpt]
 regexp -line {^die \S+ \S+ \S+ (\S+)} [read $file] -> tile_height
@@ -10,7 +11,8 @@ close $file
 set margin 1.08
 set die_height [expr {2 * $tile_height + $spine}]
 set core_height [expr {$die_height - 2 * $margin}]
-set core_width [snap [expr {$core_area / $core_height}]]
+set core_width 41.31
+check_area_model [expr {$core_width * $core_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 make_outline [list 0 0 $die_width $die_height] \
   [list $margin $margin [expr {$margin + $core_width}] [expr {$die_height - $margin}]]

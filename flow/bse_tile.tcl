@@ -1,8 +1,12 @@
 # OUTLINE
 
-# Square core from the area model, with a margin of four rows for the pins.
+# Square core, with a margin of four rows for the pins. The outline is fixed
+# at the size that the area model gave at RTL freeze (113.94 um die), since
+# the top's floorplan and the locked outline stand on it. A later RTL change
+# that moves the model across a row step keeps it.
 set margin 1.08
-set core_side [snap [expr {sqrt($core_area)}]]
+set core_side 111.78
+check_area_model [expr {$core_side * $core_side}]
 set die_side [expr {$core_side + 2 * $margin}]
 make_outline [list 0 0 $die_side $die_side] \
   [list $margin $margin [expr {$margin + $core_side}] [expr {$margin + $core_side}]]

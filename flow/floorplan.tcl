@@ -56,6 +56,16 @@ puts [format "Area model: cells %.1f um2 x %.2f = %.1f um2, %d SRAM inputs drive
 puts [format "Area model: macros %.1f um2, core %.1f um2 at %.0f%%" \
   $macro_area $core_area [expr {100 * $target_utilization}]]
 
+# A partition's outline is fixed. Its utilization by the area model must stay
+# within the band that the floorplan check allows at the final layout.
+proc check_area_model {core} {
+  set utilization [expr {100 * ($::placed_cell_area + $::macro_area) / $core}]
+  puts [format "Area model: %.1f%% of the fixed core of %.1f um2" $utilization $core]
+  if {$utilization > 58.0} {
+    utl::error FLW 62 [format "The area model fills %.1f%% of the fixed core, more than 58%%." $utilization]
+  }
+}
+
 # OUTLINE, MACROS AND PINS
 
 source $flow_dir/$level.tcl
