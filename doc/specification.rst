@@ -326,7 +326,7 @@ The synthesized cells average 0.149 um2 against the 0.114 um2 first assumed, so 
      - 298.08 x 251.60
      - 91.0%, almost all partitions
 
-Placement stands below 56% because the model counts the scan swap, the clock tree, repair and hold buffers, which come after it. With the measured growth the tile's die is 113.94 um square and the curve partition's 43.47 by 237.88 um. The routed partitions measure as follows (whole sign-off runs of runs 13 and 15), and their outlines are fixed from these figures.
+Placement stands below 56% because the model counts the scan swap, the clock tree, repair and hold buffers, which come after it. With the measured growth the tile's die is 113.94 um square and the curve partition's 43.47 by 237.88 um. The flow holds both outlines at these sizes, and the floorplan stops when the model would fill more than 58% of the fixed core, the top of the floorplan check's band for a final layout. The routed partitions measure as follows (whole sign-off runs of runs 13 and 15), and their outlines are fixed from these figures.
 
 .. list-table:: Final areas
    :header-rows: 1
