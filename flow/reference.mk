@@ -32,7 +32,7 @@ check-reference:
 	echo "CHECK REFERENCE PASS"
 
 # Each case must fail with its line. The tile's choice with the SDC read
-# first came 1.7 ps early at SS in the build of commit 4570444.
+# first comes 2.7 ps early at SS on the frozen tile (run 44).
 define reference_case
 	@status=0; $(call reference_compare,$(1)) CHOICES="$(2) $(3)" $(REFERENCE) > $(REFERENCE_DIR)/case_$(2).log 2>&1 || status=$$?; \
 	grep -E "^FAIL" $(REFERENCE_DIR)/case_$(2).log || true; \

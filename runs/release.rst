@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut. Run 39 (commit 8e40a11) built it and signed off every level, with and without the release bars, but its one ``make signoff`` call ended MAKE SIGNOFF FAIL, and ``make liberty-vs-flat`` failed on it. Run 41 (commit ae5d3b2) was the one call with ``RELEASE=1`` and the models written at the measured clock slews: the partitions' sign-off and release runs and the model comparison pass in it, but the top it built fails sign-off at -42.5 ps (Run 41 below). The cause is traced and fixed (commit 537fea2), and a trial from run 41's routed top with the fix (run 42) is below. The figures of the table in the README stay run 39's until a call passes.
+Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut. Run 44 (commit 84b9422) built it with the clear mend (commit 4570444) in one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call: both partitions give SIGNOFF PASS with ``--record`` and with ``--release``, and the top fails sign-off by 18.5 ps on ``ld_valid`` into the load station (Run 44 below). Runs 41 and 39 built the earlier RTL, and their records follow.
 
 What changed from release 1.0:
 
@@ -18,6 +18,68 @@ What changed from release 1.0:
 - ``RELEASE=1`` for the release bars in ``make signoff`` (after run 39).
 - The models' clock pin slews as release 1.1's flat timing measured them (after run 39, flow/views.tcl).
 - The top's post-route sessions read the extracted wires before the SDC (after run 41).
+- A clear removes the flags of end markers formed before it reached their tile (clear epoch, commit 4570444), with the bench's ``clear`` run at every level.
+- Every stage that repairs or reports against port budgets on routed wires reads the wires before the SDC (commit 81d6a33), and ``make check-reference`` holds the finish stages' reference register to sign-off's.
+- The partitions' outlines are held at their RTL-freeze sizes (commit 84b9422).
+
+Run 44
+~~~~~~
+
+Run 44 is one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call on a fresh clone of commit 84b9422 with ``build/`` linked to an empty folder, from 12:28:33 to 14:36:34 (7,681 s, 2 h 08 min). Beside it ran two timing sessions of two threads and two finish-stage trials of four threads on copies of its top (run 45), from 14:00. It ended ``MAKE SIGNOFF FAIL: signoff-bse_top release-bse_top flat-timing``. ``FREEZE=1`` renewed views/ and runs/frozen_tile.csv from its partitions (the checksums of run 35's tile stand in runs/frozen_tile.csv at commit 1f36a62).
+
+.. list-table:: Run 44, commit 84b9422
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - ``signoff run signoff/bse_tile.toml --record``
+     - SIGNOFF PASS, 28 passed
+     - setup +34.6 ps, hold +3.6 ps, 43.45 mW, cell area 3,893.3 um2, die 12,982 um2
+   * - ``signoff run signoff/bse_curve.toml --record``
+     - SIGNOFF PASS, 28 passed
+     - setup +7.6 ps, hold +2.6 ps, 25.37 mW, cell area 2,951.3 um2, die 10,341 um2
+   * - ``signoff run signoff/bse_top.toml --record``
+     - SIGNOFF FAIL, 27 passed, failed: slack
+     - setup -18.5 ps, ``ld_valid`` into ``u_load_station.u_skid.spare_data[145]``, 4 of 3,308 endpoints missing by 28.4 ps in all; hold +6.0 ps; 203.99 mW; cell area 1,194.9 um2; DRC, LVS, levels, power and drop pass
+   * - ``signoff run --release``, ``bse_tile`` and ``bse_curve``
+     - SIGNOFF PASS, 29 passed each
+     -
+   * - ``signoff run --release``, ``bse_top``
+     - SIGNOFF FAIL, 28 passed, failed: slack
+     - the same path
+   * - ``make check-targets``
+     - PASS
+     - ``make check-ir`` 2.023% VDD and 1.966% VSS with the tile, broadcast 4 cycles, utilization 56.3% (tile) and 56.2% (curve)
+   * - ``make flat-timing``
+     - FLAT TIMING FAIL
+     - setup -24.2 ps at SS in functional mode, hold +3.6 ps at FF, shift mode +609.5 and +15.6 ps
+   * - ``make liberty-vs-flat``
+     - LIBERTY VS FLAT PASS
+     - 488 arcs within 5 ps or pessimistic
+   * - ``make check-reference``
+     - CHECK REFERENCE PASS
+     - each finish stage's reference register within 0.1 ps of sign-off's at every level
+   * - ``make xcheck``, ``scan-sims``, ``check-frozen``, ``check-spares``, ``cell-counts``, ``handoff``
+     - PASS
+     - spares 38 modules (worst 19.9 um), 33 (20.4 um), 27 (31.1 um); 131,188 cells in the engine; 33 views
+
+The tile and the curve partition are new databases: the tile carries the clear epoch (two flip-flops), the curve partition the epoch and confirmation registers (eight). Both are built at their RTL-freeze outlines, since run 43 showed the area model growing them across a row step. Every stage after placement read the wires before the SDC, and the finish stages' choice of reference register agrees with sign-off's at every level (``make check-reference``). Neither partition's finish stage needed a hold buffer (``post_route_hold_buffers 0``).
+
+The top's failing path starts at ``ld_valid`` and ends at the load station's skid flops, through the NAND3 that decodes the skid's load and a BUFx16f that drives 68 enables over long wires (103 ps of wire and cell delay to one NAND2x1), and a hold buffer at the flop (35.7 ps). The budget counts from a register at 554.4 ps, and the skid flops' clock arrives at 493.5 ps. Global routing ended at -18.0 ps in the flow's own timing. The post-route ECO found -22.7 ps on the extracted wires, and its setup repair (28 cells to SLVT, three pin swaps) reported +5.8 ps, but that session times every net that it changes on global-route estimates. On the extracted wires of the finished top the same path is -16.3 ps in the flow and -18.5 ps in sign-off. Flat timing, which picks its own reference register among the whole engine's, misses by 24.2 ps on the same inputs.
+
+Run 43
+~~~~~~
+
+Run 43 was the same call on a fresh clone of commit 4570444, from 11:25. The area model sizes the partitions' outlines from their synthesized area, and the clear epoch moved both models across a row step: the tile came out at 114.21 um square (13,044 um2 against the locked 13,000) and the curve partition at 43.74 by 238.42 um. The tile's sign-off run failed its outline goal, with every other check passing (setup +29.2 ps, hold +4.6 ps), and the call was stopped at 12:26, before the top was built. Commit 84b9422 holds both outlines at their RTL-freeze sizes.
+
+Run 45
+~~~~~~
+
+Run 45 is a set of trials on copies of run 44's top, none of them a release call.
+
+- The post-route ECO again with a setup margin of 20 ps and of 30 ps and without pin swaps (the swapped pins were timed without their routed wire). Both stopped in the setup repair with ``RSZ-0074`` (no global-route tree for ``net2349``, the net of ``rebuffer2351``), as did a probe session restricted to same-footprint swaps.
+- flow/eco_vt_top.tcl on the finished top: every L or R cell on a path with less than 5 ps is swapped to its SLVT twin, which keeps the routed wires and their extraction valid. Two rounds swapped 17 cells (the NAND2x1 and OA211 gates, three hold buffers and eight skid flops), and the flow's timing on the same SPEF went from -16.3 to +1.4 ps of setup, with hold unchanged at +6.0 ps. No L or R cell is left on the worst path. ``signoff run signoff/bse_top.toml --only slack`` on that database gives -0.7 ps (SIGNOFF FAIL), so the swaps alone do not close the top. The next step is to remove or move the hold buffer at ``spare_data[145]`` and split the BUFx16f's loads in an ECO that routes its nets again.
 
 Run 41
 ~~~~~~

@@ -436,3 +436,33 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (DRC and LVS clean)
      - 1,207 (sign-off)
      - runs/release.rst (Run 42)
+   * - 43
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 4570444, the clear epoch), stopped after 61 minutes: the area model had grown the tile to 114.21 um square and the curve partition to 43.74 by 238.42 um, and the tile's sign-off failed its outline goal (13,044 against 13,000 um2)
+     - +29.2 (tile)
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 3,896 (tile, sign-off)
+     - runs/release.rst (Run 43)
+   * - 44
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 84b9422, outlines fixed), 7,681 s; the partitions pass sign-off with ``--record`` and ``--release``; the top fails on ``ld_valid`` into the load station's skid, which the post-route ECO had judged repaired on global-route estimates
+     - +34.6 (tile), +7.6 (curve), -18.5 (top)
+     - -28 (top)
+     - +3.6, +2.6, +6.0
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,194.9 (sign-off)
+     - runs/release.rst (Run 44)
+   * - 45
+     - ``bse_top``
+     - trials on run 44's top: the post-route ECO with a setup margin of 20 and 30 ps and no pin swaps (both stopped, RSZ-0074), and SLVT swaps on the failing paths of the finished top (flow/eco_vt_top.tcl, 17 cells), then ``signoff run --only slack``
+     - -0.7 (sign-off's slack check; flow +1.4)
+     - -0.7
+     - +6.0
+     - 0
+     - not run
+     - 1,194.9 (before the swaps)
+     - runs/release.rst (Run 45)
