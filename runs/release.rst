@@ -79,7 +79,12 @@ Run 45
 Run 45 is a set of trials on copies of run 44's top, none of them a release call.
 
 - The post-route ECO again with a setup margin of 20 ps and of 30 ps and without pin swaps (the swapped pins were timed without their routed wire). Both stopped in the setup repair with ``RSZ-0074`` (no global-route tree for ``net2349``, the net of ``rebuffer2351``), as did a probe session restricted to same-footprint swaps.
-- flow/eco_vt_top.tcl on the finished top: every L or R cell on a path with less than 5 ps is swapped to its SLVT twin, which keeps the routed wires and their extraction valid. Two rounds swapped 17 cells (the NAND2x1 and OA211 gates, three hold buffers and eight skid flops), and the flow's timing on the same SPEF went from -16.3 to +1.4 ps of setup, with hold unchanged at +6.0 ps. No L or R cell is left on the worst path. ``signoff run signoff/bse_top.toml --only slack`` on that database gives -0.7 ps (SIGNOFF FAIL), so the swaps alone do not close the top. The next step is to remove or move the hold buffer at ``spare_data[145]`` and split the BUFx16f's loads in an ECO that routes its nets again.
+- flow/eco_vt_top.tcl on the finished top: every L or R cell on a path with less than 5 ps is swapped to its SLVT twin, which keeps the routed wires and their extraction valid. Two rounds swapped 17 cells (the NAND2x1 and OA211 gates, three hold buffers and eight skid flops), and the flow's timing on the same SPEF went from -16.3 to +1.4 ps of setup, with hold unchanged at +6.0 ps. No L or R cell is left on the worst path. ``signoff run signoff/bse_top.toml --only slack`` on that database gives -0.7 ps (SIGNOFF FAIL), so the swaps alone do not close the top. The rest of the path's delay is in its wires and in a hold buffer at the flop.
+
+Run 46
+~~~~~~
+
+Run 46 is a trial on run 45's swapped top, not a release call. flow/eco_unbuffer_top.tcl removes a hold buffer that stands between the last gate and the D pin of a flop on a path with less than 5 ps of setup, where that pin keeps more than 20 ps of hold at FF with it, and routes the merged net again. The hold-critical input of those pins is ``ld_data``, which keeps its own hold buffers ahead of the gate. Two buffers went (``hold3209`` before ``spare_data[145]``, 22.0 ps of hold, and ``hold3149`` before ``spare_data[157]``, 32.8 ps), the fillers were placed again, and detailed routing ended with no violation. On the new extraction the flow gives +4.9 ps of setup and +5.9 ps of hold, and ``signoff run signoff/bse_top.toml --only slack`` gives +2.8 ps of setup and +5.1 ps of hold (SIGNOFF PARTIAL, the slack check passing). No other check was run on this database: no GDS, netlist, whole sign-off run or flat timing. Flat timing, which missed by 5.7 ps more than sign-off in run 44, is likely still short.
 
 Run 41
 ~~~~~~

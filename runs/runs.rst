@@ -466,3 +466,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - not run
      - 1,194.9 (before the swaps)
      - runs/release.rst (Run 45)
+   * - 46
+     - ``bse_top``
+     - trial on run 45's top: two hold buffers at skid flops removed and their nets routed again (flow/eco_unbuffer_top.tcl), then ``signoff run --only slack``
+     - +2.8 (sign-off's slack check; flow +4.9)
+     - 0
+     - +5.1
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - not measured
+     - runs/release.rst (Run 46)
