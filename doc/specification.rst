@@ -456,7 +456,7 @@ Budgets count from the mean clock arrival at the port registers. They were revis
      - 210 ps
      - The top used 156 ps from the last result station.
 
-Every other budget stands. The load station's miss (-11.3 ps at ``u_load_station.u_skid``, from ``ld_valid``) is inside the top. The top's port budgets count from the mean arrival at its own registers, while flat timing takes the mean over every register of the engine, which put the reference of ``ld_valid`` 12 ps later. The top therefore keeps 20 ps of setup margin in its own repair.
+Every other budget stands. The load station's miss (-11.3 ps at ``u_load_station.u_skid``, from ``ld_valid``) is inside the top. The top's port budgets count from the mean arrival at its own registers, while flat timing takes the mean over every register of the engine, which put the reference of ``ld_valid`` 12 ps later. The top therefore keeps 20 ps of setup margin in its own repair. Its post-route repair times the nets that it changes on global-route estimates, so the margin is reached on extracted wires by a setup ECO at the end of the top's finish stage (flow/eco_setup_top.tcl): a buffer on a path with less than the margin whose many loads lie far from it moves to their median, a hold buffer at such a path's flop goes where the pin has more than 20 ps of hold at FF with it, and cells left on such paths take their SLVT twins, each step on the wires extracted after the one before.
 - Ports of the top: load stream 400 ps in and out, result stream 355 ps, AHB 1.25 ns, each against the mean clock arrival at the port registers. The ready of each stream takes its stream's figure.
 - IR drop: 1.0% inside each partition and 2.0% in the top, 3% in total per rail, since the drops of the levels add. The accelerator's bump plan is not part of this block's requirements. Each rail's bumps are assumed on a 43.2 um grid, centred on that rail's M9 straps, the ground grid offset by half a pitch in both directions, so bumps stand 30.5 um apart, and each bump's 16 um pad feeding every strap of its rail under it at three points. With about 38 bumps a rail each carries about 7.6 mA. The top's M8 and M9 straps are 1.8 um on 5.6 um a rail and its M7 straps 0.544 um on 5.4 um a rail (flow/pdn.tcl, runs/top_power.rst).
 - SLVT cells: at most 35% of the cells at each level.

@@ -30,12 +30,15 @@ bse_top-backend: $(BUILD)/bse_top/6_final.gds $(BUILD)/pictures/bse_top_route.pn
 # along its channels, its nets between the west strip and the spine are cut
 # round the curve partition (crossings_top.tcl), and its long channel wires
 # get a slew repair after routing, so it has stitching, clock, global route
-# and finishing scripts of its own. Its finish stage takes two sessions, the
-# second to route again the nets in the ECO route's markers.
+# and finishing scripts of its own. Its finish stage takes five sessions: the
+# post-route repair, a second to route again the nets in the ECO route's
+# markers, and the three steps of the setup ECO on extracted wires
+# (eco_setup_top.tcl), the last of which writes the outputs.
 scan_script = $(if $(filter bse_top,$(1)),flow/scan_stitch_top.tcl,flow/scan_stitch.tcl)
 cts_script = $(if $(filter bse_top,$(1)),flow/cts_top.tcl,flow/cts.tcl)
 finish_script = $(if $(filter bse_top,$(1)),flow/finish_top.tcl,flow/finish.tcl)
-finish_inputs = $(call finish_script,$(1)) $(if $(filter bse_top,$(1)),flow/finish_top_final.tcl flow/crossings_top.tcl)
+finish_inputs = $(call finish_script,$(1)) $(if $(filter bse_top,$(1)),flow/finish_top_final.tcl flow/eco_setup_top.tcl flow/crossings_top.tcl)
+setup_eco_steps := place unbuffer final
 groute_script = $(if $(filter bse_top,$(1)),flow/route_top.tcl flow/crossings_top.tcl,flow/route.tcl)
 cts_inputs = $(call cts_script,$(1)) $(if $(filter bse_top,$(1)),flow/crossings_top.tcl)
 
@@ -87,6 +90,10 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.stamp
 	$(call run_env,$*) $(OPENROAD) $(call finish_script,$*) > $(BUILD)/$*/6_final.log 2>&1 || (tail -20 $(BUILD)/$*/6_final.log; exit 1)
 	$(if $(filter bse_top,$*),$(call run_env,$*) $(OPENROAD) flow/finish_top_final.tcl > $(BUILD)/$*/6_final_markers.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/6_final_markers.log; exit 1))
+	$(if $(filter bse_top,$*),for step in $(setup_eco_steps); do \
+	  $(call run_env,$*) ECO_STEP=$$step $(OPENROAD) flow/eco_setup_top.tcl > $(BUILD)/$*/6_eco_$$step.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/6_eco_$$step.log; exit 1; }; \
+	done)
 	@cat $(BUILD)/$*/6_final.rpt
 
 # The finish stage also writes the DEF and the netlist (see the floorplan's
