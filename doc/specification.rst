@@ -231,7 +231,7 @@ At the top, the curve partition spans the core's height west of the tiles and th
 - Every tap and partition pin is fed by a branch from the nearest trunk buffer, down the west strip, or down the nearer channel beside a tile column to the spine and along it, with a buffer every 80 um where rows are, one at the foot of the channel and one at its end. Drawn straight down over an upper tile, as before run 26, those branches were routed round by the channels anyway, up to 230 um behind one buffer, with 0.37 ns of slew at the next.
 - A tap's edge is the mean arrival at its flops, and a partition's is the arrival at its pin plus the mean latency of its own tree from its slow view. Every branch is slowed by buffers at its end to the latest edge, first on placement estimates and then on globally routed wires, where the far tiles came out 85 ps later than estimated.
 
-The latency is set by the farthest partition's branch and its own tree. On the routed top with both partitions' extracted layouts (run 31), the mean arrival at each level's registers lies between 502 and 537 ps at the slow corner and between 286 and 317 ps at the fast corner, against 529 to 549 ps and 320 to 342 ps before the branches went down the channels (flat timing, runs/flat_timing_final/clocks.csv and runs/flat_timing/clocks.csv).
+The latency is set by the farthest partition's branch and its own tree. On the routed top with both partitions' extracted layouts (run 31), the mean arrival at each level's registers lies between 502 and 537 ps at the slow corner and between 286 and 317 ps at the fast corner, against 529 to 549 ps and 320 to 342 ps before the branches went down the channels (flat timing, runs/flat_timing_final/clocks.csv as commit d1c27a2 holds it, and runs/flat_timing/clocks.csv).
 
 Crossings
 ---------
@@ -544,7 +544,7 @@ The modules are inserted at placement, after the scan swap and before repair and
      - 31.4 um (``nand2``)
      - run 39
 
-Run 32 is ``make bse_tile-backend bse_curve-backend`` of commit 42836a4 with the spare cells added. Its curve partition was placed with an earlier version of flow/spares.tcl, which differs only in where a fill module goes when no long row is in reach, and gives the same 33 modules. The placement trial ran the top's placement stage, stitching and tree on run 31's global placement and partition views, and stopped after the tree. Every one of its 27 spare flops joined the nearest unit tap. Its tree stage ended at +0.7 ps of setup against +24.4 ps in run 31, on the ``ld_valid`` path into the load station's skid, and its highest clock-pin slew, 60.7 ps against 25.4 ps, was at a spare flop far from its tap. Whether the spares cause that loss is not known. Release 1.1's top (run 39) is routed and signed off with its 27 modules: its worst distance on the final layout is 31.4 um, its tree stage ended at +22.0 ps with the highest clock-pin slew at 60.9 ps, and sign-off gives +5.0 ps of setup and +5.7 ps of hold (runs/release.rst). The partitions of run 39 are byte-identical to run 35's.
+Run 32 is ``make bse_tile-backend bse_curve-backend`` of commit 42836a4 with the spare cells added. Its curve partition was placed with an earlier version of flow/spares.tcl, which differs only in where a fill module goes when no long row is in reach, and gives the same 33 modules. The placement trial ran the top's placement stage, stitching and tree on run 31's global placement and partition views, and stopped after the tree. Every one of its 27 spare flops joined the nearest unit tap. Its tree stage ended at +0.7 ps of setup against +24.4 ps in run 31, on the ``ld_valid`` path into the load station's skid, and its highest clock-pin slew, 60.7 ps against 25.4 ps, was at a spare flop far from its tap. Whether the spares cause that loss is not known. Release 1.1's top (run 48) is routed and signed off with its 27 modules: their worst distance on the final layout is 31.1 um, and sign-off gives +18.4 ps of setup and +5.6 ps of hold (runs/release.rst).
 
 .. list-table:: Utilization and slack with the spares (flow reports, setup at SS and hold at FF)
    :header-rows: 1

@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is not cut. Run 44 (commit 84b9422) built it with the clear mend (commit 4570444) in one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call: both partitions give SIGNOFF PASS with ``--record`` and with ``--release``, and the top fails sign-off by 18.5 ps on ``ld_valid`` into the load station (Run 44 below). Runs 41 and 39 built the earlier RTL, and their records follow.
+Release 1.1 is a base-layer release that makes the engine ready for a metal-only change. It is commit 95333cc, on run 48: one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call from a clean checkout, which ended MAKE SIGNOFF PASS, with SIGNOFF PASS from ``signoff run --record`` and ``signoff run --release`` at every level (Run 48 below). Run 44 (commit 84b9422) built the same partitions and a top 18.5 ps short on ``ld_valid``, and runs 45 to 47 are the trials on its top that led to the setup ECO. Runs 41 and 39 built the earlier RTL, and their records follow.
 
 What changed from release 1.0:
 
@@ -21,6 +21,52 @@ What changed from release 1.0:
 - A clear removes the flags of end markers formed before it reached their tile (clear epoch, commit 4570444), with the bench's ``clear`` run at every level.
 - Every stage that repairs or reports against port budgets on routed wires reads the wires before the SDC (commit 81d6a33), and ``make check-reference`` holds the finish stages' reference register to sign-off's.
 - The partitions' outlines are held at their RTL-freeze sizes (commit 84b9422).
+- The top's finish stage ends with a setup ECO on extracted wires (flow/eco_setup_top.tcl, commit 95333cc), and ``make check-reference`` also holds each of its steps' reference register to sign-off's.
+
+Run 48
+~~~~~~
+
+Run 48 is one ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` call on a fresh clone of commit 95333cc with ``build/`` linked to an empty folder, from 17:13:45 to 19:02:40 (6,535 s, 1 h 48 min 55 s). Beside it ran, each at a lower priority, the whole sign-off trial of run 47 (17:14 to 17:27), the mutant 110 proof of tb/README.rst (17:19 to 18:19) and a CI preview of the same commit (17:42 to 17:52), so the figure is not that of an idle machine. It ended ``MAKE SIGNOFF PASS``. ``FREEZE=1`` wrote views/ and runs/frozen_tile.csv again from its partitions, and both came out equal to the committed files.
+
+The partitions are byte-identical to run 44's (6_final.odb, 6_final.v and 6_final.gds of both), and so is the top up to flow/finish_top_final.tcl, whose 6_5_markers.odb equals run 44's 6_final.odb and whose SPEF differs only in its date line. The setup ECO then repeated run 47: the same 9 moves, 16 removed hold buffers and 9 swaps, with a final DEF and netlist equal to run 47's.
+
+.. list-table:: Run 48, commit 95333cc
+   :header-rows: 1
+
+   * - Step
+     - Verdict
+     - Figures
+   * - ``signoff run signoff/bse_tile.toml --record``
+     - SIGNOFF PASS, 28 passed
+     - setup +34.6 ps, hold +3.6 ps, 43.45 mW, cell area 3,893.3 um2, die 12,982 um2 (equal to run 44)
+   * - ``signoff run signoff/bse_curve.toml --record``
+     - SIGNOFF PASS, 28 passed
+     - setup +7.6 ps, hold +2.6 ps, 25.37 mW, cell area 2,951.3 um2, die 10,341 um2 (equal to run 44)
+   * - ``signoff run signoff/bse_top.toml --record``
+     - SIGNOFF PASS, 28 passed
+     - setup +18.4 ps, hold +5.6 ps, 203.98 mW, cell area 1,193.7 um2, 6,810 timed endpoints; DRC (759 s), LVS, levels, power and drop pass
+   * - ``signoff run --release``, ``bse_tile``, ``bse_curve`` and ``bse_top``
+     - SIGNOFF PASS, 29 passed each
+     -
+   * - ``make check-targets``
+     - PASS
+     - ``make check-ir`` 2.023% VDD and 1.966% VSS with the tile, broadcast 4 cycles, utilization 56.3% (tile) and 56.2% (curve), SLVT 0.4%, 1.6% and 9.0%
+   * - ``make flat-timing``
+     - FLAT TIMING PASS
+     - functional mode: setup +7.6 ps at SS, hold +3.6 ps at FF; shift mode +609.6 and +3.6 ps (runs/flat_timing_final, runs/flat_timing_compare.rst)
+   * - ``make liberty-vs-flat``
+     - LIBERTY VS FLAT PASS
+     - 488 arcs within 5 ps or pessimistic
+   * - ``make check-reference``
+     - CHECK REFERENCE PASS
+     - every choice within 0.4 ps of sign-off's: the finish stage at every level, and at the top each setup ECO step
+   * - ``make xcheck``, ``scan-sims``, ``check-frozen``, ``check-spares``, ``cell-counts``, ``handoff``
+     - PASS
+     - 20,488 flops on the top's five chains; spares 38 modules (worst 19.9 um), 33 (20.4 um), 27 (31.1 um); 131,172 cells in the engine (the top 8,844); 33 views
+
+The top's setup ECO, in 6_final.rpt: the extracted wires after the post-route repair gave -16.3 ps; after the moves +9.2 ps, after the hold buffers went +15.7 ps, and after the SLVT swaps +20.1 ps, with hold at FF at +5.9 ps throughout and no router violation, slew or capacitance miss. In sign-off the worst setup path is ``ld_valid`` into ``u_load_station.u_skid.out_data[112]`` at +18.4 ps, 1.7 ps below the flow, and the worst hold path ``ld_data[100]`` into the skid at +5.6 ps. In flat timing the same setup path has +12.6 ps; its worst setup, +7.6 ps, is inside the curve partition (``u_node_pipe.diff[15]``, the partition's own worst path), and its worst hold, +3.6 ps, is on a scan input inside ``u_tile0`` and ``u_tile2``.
+
+The release runs ran in folders of their own. The ``lock`` check is not applicable in a clone outside the project's folder; ``signoff run --only lock`` at each level in the project's checkout passes.
 
 Run 44
 ~~~~~~
@@ -85,6 +131,21 @@ Run 46
 ~~~~~~
 
 Run 46 is a trial on run 45's swapped top, not a release call. flow/eco_unbuffer_top.tcl removes a hold buffer that stands between the last gate and the D pin of a flop on a path with less than 5 ps of setup, where that pin keeps more than 20 ps of hold at FF with it, and routes the merged net again. The hold-critical input of those pins is ``ld_data``, which keeps its own hold buffers ahead of the gate. Two buffers went (``hold3209`` before ``spare_data[145]``, 22.0 ps of hold, and ``hold3149`` before ``spare_data[157]``, 32.8 ps), the fillers were placed again, and detailed routing ended with no violation. On the new extraction the flow gives +4.9 ps of setup and +5.9 ps of hold, and ``signoff run signoff/bse_top.toml --only slack`` gives +2.8 ps of setup and +5.1 ps of hold (SIGNOFF PARTIAL, the slack check passing). No other check was run on this database: no GDS, netlist, whole sign-off run or flat timing. Flat timing, which missed by 5.7 ps more than sign-off in run 44, is likely still short.
+
+Run 47
+~~~~~~
+
+Run 47 is a set of trials of flow/eco_setup_top.tcl (commit 95333cc) on copies of run 44's top, not a release call. The three steps ran one after another, each in a session of eight threads, from run 44's finished database and its extraction, which is what flow/finish_top_final.tcl now writes as 6_5_markers.odb before extracting it.
+
+- ``place``: on the extracted wires the worst path was -16.3 ps. Nine buffers on paths with less than 20 ps, each driving 17 to 90 loads from 12 to 52 um away from their median, moved there: ``place1666`` (the BUFx16f of the failing path, 68 enables, 26.1 um), ``place1710``, ``place1665``, ``place1679``, ``place1667``, ``place1678`` and ``place1673`` on the load station's enables, and the repeaters ``wire4507`` and ``wire2298``. The moved cells' nets were routed again (228 violations after the first pass, none after the fourth, 7 minutes of detailed routing), and on the new extraction the worst path is +9.2 ps.
+- ``unbuffer``: 16 hold buffers stood at the skid flops of paths with less than 20 ps, each with 25.9 to 30.4 ps of hold at FF. All 16 went and their nets were routed again, with no violation left; the worst path is then +15.7 ps and hold +5.9 ps.
+- ``final``: one round swapped 9 cells on the paths left under 20 ps to SLVT, among them the reset station's register, a repeater on a crossing net and a skid flop. The flow then gives +20.1 ps of setup and +5.9 ps of hold at FF on the final extraction, with no slew or capacitance miss (6_final.rpt).
+
+Two attempts stopped before the committed script: removing the hold buffers inside the incremental route stopped on ``GRT-0703`` (no segment at the pin) on the database that the place step had routed, and the SLVT round stopped on a kept crossing repeater (``ODB-0368``). The script removes the buffers before the incremental route starts and leaves kept cells alone.
+
+On the final database, ``signoff run signoff/bse_top.toml --only slack`` gives +18.4 ps of setup and +5.6 ps of hold, and flat timing (the four sessions of ``make flat-timing`` on run 44's partitions, run by hand) gives +7.6 ps of setup at SS and +3.6 ps of hold at FF in functional mode, and +609.6 and +3.6 ps in shift mode.
+
+The whole sign-off command without ``--record`` (``signoff run signoff/bse_top.toml``, niced beside run 48) then ran on that database, its GDS streamed by flow/gds.py with run 44's partitions, and its netlist. Every check passed, DRC (764 s) and LVS included, but ``record``, which compares the figures with runs/signoff.csv and found the setup slack recorded there by run 44 (-18.5 ps) against the +18.4 ps of this database: SIGNOFF FAIL, 28 passed, failed: record. This trial is not a release call, and runs/signoff.csv is left as run 44 wrote it.
 
 Run 41
 ~~~~~~

@@ -476,3 +476,23 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 router violations; DRC and LVS not run
      - not measured
      - runs/release.rst (Run 46)
+   * - 47
+     - ``bse_top``
+     - trials of the setup ECO (flow/eco_setup_top.tcl, commit 95333cc) on run 44's top: 9 buffers moved to their loads, 16 hold buffers removed, 9 cells to SLVT, then ``signoff run`` without ``--record`` and flat timing
+     - +18.4 (sign-off; flow +20.1; flat +7.6)
+     - 0
+     - +5.6 (sign-off; flat +3.6)
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1,193.7 (sign-off)
+     - runs/release.rst (Run 47)
+   * - 48
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 95333cc, the top's setup ECO), 6,535 s, MAKE SIGNOFF PASS; every level passes sign-off with ``--record`` and ``--release``, and flat timing passes (+7.6 ps, hold +3.6 ps); release 1.1
+     - +34.6 (tile), +7.6 (curve), +18.4 (top)
+     - 0
+     - +3.6, +2.6, +5.6
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,193.7 (sign-off)
+     - runs/release.rst (Run 48)

@@ -202,7 +202,7 @@ Runs 29 and 30: post-route repair from the dont-use list
 
 ``wire4299`` and ``wire4302``, which drive the last two pins, are not tree or global-route buffers. The post-route repair of the finish stage inserted them, as HB1xp67 delay cells, when it split the four nets that extraction had shown over the limit. Every other stage of the flow sets the dont-use list, which bars the ``xp`` cells, but the top's finishing script did not, so the repair took the weakest buffer that met the limit on the new nets' estimated wires. Once routed, the two cells drove 108 um and 91 um of spine wire at 0.393 and 0.319 ns.
 
-The finishing script now sets the dont-use list before the repair. Run 29 repeated the finish stage on run 27's routed database with that change: the repair split the same four nets with BUFx2 cells, and hold took 30 buffers in place of 27. Extraction after the ECO route showed no pin over the slew or capacitance limit and hold at +5.5 ps. The ECO route left 38 markers (11 shorts on M2 at the upper edge of the spine, 27 spacing markers), and routing the 41 nets named in them again in the same session kept all 38 through two rounds of 57 iterations each. The same nets routed again in a fresh session from the written database left none. The finish stage of the top is now two sessions: flow/finish_top.tcl repairs, routes the ECO and fills, and writes 6_4_eco.odb, and flow/finish_top_final.tcl routes the marked nets again, checks, writes the outputs and extracts. Run 30 is that stage on run 27's routed database.
+The finishing script now sets the dont-use list before the repair. Run 29 repeated the finish stage on run 27's routed database with that change: the repair split the same four nets with BUFx2 cells, and hold took 30 buffers in place of 27. Extraction after the ECO route showed no pin over the slew or capacitance limit and hold at +5.5 ps. The ECO route left 38 markers (11 shorts on M2 at the upper edge of the spine, 27 spacing markers), and routing the 41 nets named in them again in the same session kept all 38 through two rounds of 57 iterations each. The same nets routed again in a fresh session from the written database left none. The finish stage of the top is now two sessions: flow/finish_top.tcl repairs, routes the ECO and fills, and writes 6_4_eco.odb, and flow/finish_top_final.tcl routes the marked nets again, checks, writes the outputs and extracts. Run 30 is that stage on run 27's routed database. Since commit 95333cc the stage has three more sessions, the setup ECO on extracted wires of flow/eco_setup_top.tcl, whose last writes the outputs (runs/release.rst, Runs 47 and 48).
 
 .. list-table:: Finish stage on run 27's routed database (slow corner for setup, fast corner for hold, extracted)
    :header-rows: 1

@@ -102,7 +102,7 @@ Branches down the channels (runs 26 to 28)
 
 From run 26 the branches to the spine go down the nearer channel beside a tile column, with a buffer at the foot of the channel, instead of straight down over an upper tile, where detailed routing had taken them round by the channels anyway (230 um behind one buffer, 0.37 ns of slew in run 24). The tree stage's branch edges on the last global route came out at 526.5 to 575.1 ps at SS, against 591.1 to 632.1 ps in run 24 (``clock_branch`` lines of ``6_1_cts.rpt``; the load station's branch is the latest, 25 ps after the rest on purpose).
 
-.. list-table:: Mean register arrival after the pin, ps, flat timing (baseline runs/flat_timing, run 20; run 28, runs/flat_timing_final)
+.. list-table:: Mean register arrival after the pin, ps, flat timing (baseline runs/flat_timing, run 20; run 28, runs/flat_timing_final as commit e99a44d holds it)
    :header-rows: 1
 
    * - Instance
@@ -216,7 +216,7 @@ The station takes ``res_ready`` from its pin into the enables of its 65 data flo
 Release 1.1 (run 39)
 --------------------
 
-Run 39 is release 1.1's build: the spine point, the reset copies and the spares, on the renewed tile. Flat timing gives every level's register arrivals after the pin, at SS and FF (runs/flat_timing_final/clocks.csv, functional mode). Spread is the latest register less the earliest within the instance.
+Run 39 is release 1.1's build: the spine point, the reset copies and the spares, on the renewed tile. Flat timing gives every level's register arrivals after the pin, at SS and FF (runs/flat_timing_final/clocks.csv as commit e372f9c holds it, functional mode). Spread is the latest register less the earliest within the instance.
 
 .. list-table:: Register clock arrival after the pin, ps, flat timing (run 31, release 1.0; run 39, release 1.1)
    :header-rows: 1
