@@ -461,6 +461,8 @@ module bse_tb;
     fab_reset_falls++;
   end
 
+  bit fab_error_first = 1'b0;   // the last fab edge showed a first ERROR cycle
+
   always @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       fab_reset_edges++;
@@ -468,10 +470,12 @@ module bse_tb;
       fab_reset_edges = 0;
     end
 
-    // Three synchronizer stages, then one edge at which the reset acts.
-    if (fab_reset_edges >= 5 && ahb_hreadyout) begin
+    // Three synchronizer stages, then one edge at which the reset acts. A first stage that misses the fall moves
+    // that edge to the fourth, and an ERROR whose first cycle ended there still takes its second on the fifth.
+    if (fab_reset_edges >= 5 && ahb_hreadyout && !(fab_reset_edges == 5 && fab_error_first && ahb_hresp)) begin
       fail("ahb_hreadyout is high while the fabric reset is held");
     end
+    fab_error_first = ahb_hresp && !ahb_hreadyout;
   end
 
   // AHB MASTER
@@ -581,7 +585,8 @@ module bse_tb;
               error_open = 1'b1;
             end else begin
               if (error_open) begin
-                fail("AHB ERROR response without its second cycle");
+                fail($sformatf("AHB ERROR response to %03h without its second cycle%s", ahb_requests[data_index].addr,
+                               fab_rst_n ? "" : ", cut by the fabric reset"));
               end
               waits++;
               if (waits > AHB_WAIT_LIMIT) begin
@@ -1867,10 +1872,111 @@ module bse_tb;
   endtask
 
   // TEST: FABRIC RESET
+  // Bus on each fab edge of transfer_across_fall, numbered from the fall of fab_rst_n (edge 1 is the first after it)
+  typedef struct packed {
+    logic accepted;    // an address phase of this slave
+    logic ended;       // a data phase of this slave
+    logic hresp;
+    logic hreadyout;
+  } fall_sample_t;
+
+  fall_sample_t fall_samples [$];
+  int fall_first_edge;   // edge of fall_samples[0]
+
+  // One transfer accepted on fab edge accept, counted from a fall of fab_rst_n that lies phase ns after a fab edge.
+  // The reset is held for hold fab cycles.
+  task automatic transfer_across_fall(input ahb_request_t request, input int accept, input real phase, input int hold,
+                                      output ahb_reply_t reply);
+    int lead = accept > 1 ? accept - 1 : 0;   // edges before the address is driven
+    int delay = lead + 1 - accept;           // edges before fab_rst_n falls
+    bit open = 1'b1;
+    fall_samples.delete();
+    fall_first_edge = 1 - delay;
+    @(posedge fab_clk);
+    fork
+      begin
+        repeat (lead) @(posedge fab_clk);
+        #(DRIVE_DELAY);
+        ahb_requests = '{request};
+        ahb_issue(1'b1);
+        reply = ahb_replies[0];
+        open = 1'b0;
+      end
+      begin
+        repeat (delay) @(posedge fab_clk);
+        #(phase);
+        fab_reset_for(hold);
+      end
+      while (open) begin
+        @(posedge fab_clk);
+        fall_samples.push_back('{accepted: ahb_hsel && ahb_htrans[1] && ahb_hready,
+                                 ended: data_phase_sel && ahb_hready, hresp: ahb_hresp, hreadyout: ahb_hreadyout});
+      end
+    join
+  endtask
+
+  // An erroneous transfer must end with ERROR. A response that completes before the reset acts on edge 3, or whose
+  // first cycle ends there, must end on its own edge. Any other must wait until the slave has left reset, three
+  // edges after the rise.
+  function automatic void check_error_across_fall(input ahb_request_t request, input int accept, input int waits,
+                                                  input int hold, input ahb_reply_t reply);
+    int response_end = accept + waits + 2;
+    int accepted_at = accept - 1;
+    int ended_at = accept;
+    foreach (fall_samples[index]) begin
+      if (fall_samples[index].accepted) begin
+        accepted_at = fall_first_edge + index;
+      end
+      if (fall_samples[index].ended) begin
+        ended_at = fall_first_edge + index;
+        break;
+      end
+    end
+    if (accepted_at != accept) begin
+      fail($sformatf("address phase accepted on fab edge %0d after the fall, %0d intended", accepted_at, accept));
+    end
+    if (!reply.error) begin
+      fail($sformatf("%s of %03h across a fabric reset ended with OKAY", request.write ? "write" : "read", request.addr));
+    end
+    if (response_end <= 4 && ended_at != response_end) begin
+      fail($sformatf("ERROR response to %03h ended on fab edge %0d after the fall, %0d expected", request.addr,
+                     ended_at, response_end));
+    end
+    if (response_end > 4 && ended_at <= hold + 3) begin
+      fail($sformatf("transfer to %03h ended on fab edge %0d after the fall, with the slave in reset up to edge %0d",
+                     request.addr, ended_at, hold + 3));
+    end
+  endfunction
+
+  // Kinds 3 and 4 take a wait state before their ERROR.
+  function automatic ahb_request_t error_request(input int kind, input int variant);
+    logic [11:0] read_only [4] = '{ID_ADDR, STATUS_ADDR, ERRORS_ADDR, DONE_ADDR};
+    logic [11:0] outside [4] = '{12'h02C, 12'h040, 12'h7FC, 12'hFFC};
+    logic [2:0] sizes [7] = '{3'd0, 3'd1, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+    logic [3:0] pairs [6] = '{4'h3, 4'h5, 4'h6, 4'h9, 4'hA, 4'hC};
+    ahb_request_t request;
+    case (kind)
+      0: request = write_request(read_only[variant % 4], 32'hFFFF_FFFF);
+      1: begin
+        request = variant % 2 == 0 ? write_request(RUN_ADDR, 32'h0000_0F0F) : read_request(ID_ADDR);
+        request.size = sizes[variant % 7];
+      end
+      2: request = variant % 2 == 0 ? write_request(outside[variant / 2 % 4], 32'hFFFF_FFFF)
+                                    : read_request(outside[variant / 2 % 4]);
+      3: request = write_request(CTRL_ADDR, 32'(pairs[variant % 6]));
+      default: request = write_request(TCOUNT_ADDR + 12'(4 * (variant % 4)), 32'd1025 + 32'(variant * 37 % 1023));
+    endcase
+    return request;
+  endfunction
+
   task automatic test_fab_reset();
     ahb_reply_t reply;
+    ahb_request_t request;
     int done_before;
     int runs_seen;
+    int points;
+    string kind_names [5] = '{"read-only write", "bad size", "unmapped address", "CTRL with two commands",
+                              "TCOUNT above 1024"};
 
     read_book("small");
     load_book();
@@ -2031,6 +2137,35 @@ module bse_tb;
       forget_expected();
     end
     $display("fabric reset before a start: %0d of 24 starts ran", runs_seen);
+
+    step = "fabric reset between the two cycles of an ERROR";
+    request = write_request(ID_ADDR, 32'hFFFF_FFFF);
+    transfer_across_fall(request, 2, 0.44 * fab_period_ns, 12, reply);
+    check_error_across_fall(request, 2, 0, 12, reply);
+    wait_ready();
+    reg_expect(ID_ADDR, ID_VALUE);
+
+    // Accepts on edges -2 to 4 put the reset after the response, between its cycles, in the wait state, before the
+    // first cycle and ahead of the address phase.
+    points = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int accept = -2; accept <= 4; accept++) begin
+        for (int slot = 0; slot < 5; slot++) begin
+          real phase = fab_period_ns * (0.02 + 0.24 * slot);
+          int hold = 8 + points % 9;
+          request = error_request(kind, points);
+          step = $sformatf("fabric reset across an ERROR, %s, accepted on edge %0d, fall %0.2f ns after an edge",
+                           kind_names[kind], accept, phase);
+          transfer_across_fall(request, accept, phase, hold, reply);
+          check_error_across_fall(request, accept, kind >= 3 ? 1 : 0, hold, reply);
+          wait_ready();
+          reg_expect(ID_ADDR, ID_VALUE);
+          reg_expect(STATUS_ADDR, 32'h1);
+          points++;
+        end
+      end
+    end
+    $display("fabric reset across ERROR responses: %0d points", points);
 
     step = "after the fabric reset sweep";
     run_book(1, 16);
