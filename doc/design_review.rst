@@ -88,7 +88,7 @@ Second set of cases
      - bench ``ahb``: ``STATUS`` read in the first transfer after a start and polled until the end of the run
    * - C. A write in the fabric cycle after ``fab_rst_n`` rises completes with OKAY while the slave is still in its internal reset, and is lost.
      - medium
-     - ``ahb_hreadyout`` is low during the internal reset. The address-phase register is not cleared by the reset, and an access taken during it ends with ERROR.
+     - ``ahb_hreadyout`` is low during the internal reset, apart from the second cycle of an ERROR response that had begun. The address-phase register is not cleared by the reset, and an access taken during it ends with ERROR.
      - bench ``fab_reset``: a write in the first fabric cycle after the reset ends
    * - D. The book rule allowed one close every two cycles per tile, but the merge takes one message a cycle for all four tiles, so aligned bursts throttle.
      - medium

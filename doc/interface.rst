@@ -115,7 +115,7 @@ Reset of the fabric domain alone:
 
 - The slave enters reset on the third ``fab_clk`` edge after ``fab_rst_n`` falls (the fourth when the synchronizer's first stage misses the fall) and stays in reset for three edges after ``fab_rst_n`` rises (four when the first stage misses the rise). The AHB registers return to their reset values.
 - An address phase accepted (``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` high) while the slave is in reset, and a transfer still in its data phase when the reset acts, end with ERROR. A transfer that completes before the reset acts is handled normally.
-- ``ahb_hreadyout`` is low while the slave is in reset.
+- ``ahb_hreadyout`` is low while the slave is in reset, with one exception. An ERROR response whose first cycle ends on the edge at which the slave enters reset still gets its second cycle (``ahb_hresp`` and ``ahb_hreadyout`` both 1), which ends the transfer on the next edge.
 - ``ahb_hready`` must be high on at least one ``fab_clk`` edge while ``fab_rst_n`` is low, as it is on an interconnect with no open data phase. The slave's address-phase register is not reset, so it takes its first defined value from the bus.
 - A command that the core has not yet taken is dropped. A command that the core has taken runs to completion (a run or a load goes on).
 - The core sees the raw ``fab_rst_n`` within 3 core cycles, before the fabric registers clear, so it never takes a command from registers that are clearing.

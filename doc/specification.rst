@@ -243,7 +243,7 @@ A handshake returns to idle, with no spurious or corrupted command, when either 
 - The fabric side sees the core's ready flag through its own synchronizer. While the core is not ready, a command gets an AHB ERROR response and the request stays low. A request that is high when the core enters reset is dropped.
 - After its reset the core takes a request only after it has seen the request low.
 - The core side synchronizes the raw fabric reset, which it sees in three core cycles, before the fabric registers clear in three fabric cycles. It drops a command that it has not taken.
-- The AHB slave holds ``ahb_hreadyout`` low in its own reset. Its address-phase register samples the bus whenever ``ahb_hready`` is high and is not cleared by the reset, so an access that the bus accepted during the reset is known after release and ends with ERROR.
+- The AHB slave holds ``ahb_hreadyout`` low in its own reset. The second cycle of an ERROR response comes from a register without reset, so a response whose first cycle ends as the reset acts still ends with its second. The slave's address-phase register samples the bus whenever ``ahb_hready`` is high and is not cleared by the reset, so an access that the bus accepted during the reset is known after release and ends with ERROR.
 - ``STATUS.busy`` includes a fabric-side pending flag that is set by the ``CTRL`` write and held until the acknowledge returns. The core raises its running or loading state four core cycles (more than one fabric cycle) before its acknowledge, so busy never reads 0 between an accepted start and the end of the run.
 
 The snapshot loop bounds how far DONE lags the core's count. The count reaches the register that a snapshot reads one core cycle after it changes. A change that just misses a take waits one whole loop for the next: three fabric edges for the fabric side to see the acknowledge and lower the request, three core edges for the core to see it low and lower the acknowledge, three fabric edges to raise the request again and three core edges to take it. The fabric side loads DONE on the third fabric edge after that take. This gives at most nine fabric and seven core cycles (28.7 ns at the rated clocks). Each of the five synchronizers on the way can miss an edge once, which adds three fabric and two core cycles, so the lag is at most 12 fabric and 9 core cycles, 38.0 ns or 16 fabric cycles.

@@ -163,15 +163,24 @@ module bse_ahb_slave (
     end
   end
 
-  assign ahb_hreadyout = rst_n
-                      && ((state == DONE)
-                       || (state == ERROR_SECOND)
-                       || ((state == IDLE) && !data_fault && !write_first));
+  logic error_first;   // first ERROR cycle on the bus
+  logic error_second;  // second ERROR cycle on the bus
 
-  assign ahb_hresp = rst_n
-                  && ((state == ERROR_FIRST)
-                   || (state == ERROR_SECOND)
-                   || ((state == IDLE) && data_fault));
+  assign error_first = rst_n && ((state == ERROR_FIRST) || ((state == IDLE) && data_fault));
+
+  // The second ERROR cycle has no reset, so that a response whose first cycle
+  // ends on the edge at which the reset acts still ends with its second. Its
+  // input is low in reset, so it clears on the next edge.
+  always_ff @(posedge clk) begin
+    error_second <= error_first;
+  end
+
+  assign ahb_hreadyout = error_second
+                      || (rst_n
+                       && ((state == DONE)
+                        || ((state == IDLE) && !data_fault && !write_first)));
+
+  assign ahb_hresp = error_first || error_second;
 
   // REGISTERS
   always_ff @(posedge clk) begin
