@@ -24,6 +24,35 @@ source $flow_dir/scan_swap.tcl
 
 # Spares come after the swap, so their flops stay plain and off the chains.
 source $flow_dir/spares.tcl
+
+# PORT BUFFERS
+
+# At the top each port buffer goes to its pin before repair, so that the
+# port's own net stays short and the top's timing model holds at flat timing.
+# Global placement put res_ready's buffer 130 um west of its pin in run 50,
+# where the port net's 18.5 fF of wire gave 65 ps of slew at FF and the model
+# flattered flat timing's hold at res_ready by 19.4 ps.
+if {$level eq "bse_top"} {
+  set core [$block getCoreArea]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} {
+      continue
+    }
+    set master [$buffer getMaster]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    incr port_buffers
+  }
+  puts "Port buffers: $port_buffers placed at their pins"
+}
 estimate_parasitics -placement
 
 # REPAIR
