@@ -601,6 +601,43 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan reorder: chain $chain of [llength $members] flops over [dict size $leaves] leaves"
 }
 
+# SPARE FLOP CLOCKS
+
+# A spare flop joins the nearest tap, and the tree builder can leave it at the
+# far end of a leaf. In run 52 spare_x10y4_flop stood 79 um from its leaf
+# buffer and its clock pin reached 62.7 ps at TT, over the 60 ps limit. A
+# spare's data input is tied and its output unused, so its clock needs no
+# balance, and a repeater halfway splits each such wire in two.
+set spare_repeater_master [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
+set spare_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match spare_*flop [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 36 "The clock of [$inst getName] has no driving cell."
+  }
+  lassign [centre $inst] x y
+  lassign [centre $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 40]} {
+    continue
+  }
+  set repeater_net [add_buffer [$inst getName]_clock $spare_repeater_master \
+    [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
+  $clock_pin disconnect
+  $clock_pin connect $repeater_net
+  incr spare_repeaters
+}
+puts "Clock tree: $spare_repeaters spare flops behind a repeater"
+
 # CROSSINGS
 
 source $flow_dir/crossings_top.tcl
