@@ -133,7 +133,7 @@ The slave follows AMBA AHB-Lite. Only 32-bit transfers (``ahb_hsize`` = 2) are a
 - a write to ``CTRL`` with more than one command bit set,
 - a write to ``CTRL`` with a command bit set while ``STATUS.ready`` reads 0,
 - a write to ``TCOUNTn`` whose field [10:0] is above 1024,
-- an address phase accepted while the slave was in reset (see above).
+- an address phase accepted while the slave was in reset, or a transfer still in its data phase when the reset acts (Resets, above).
 
 A transfer answered with ERROR changes no register. A read returns OKAY with no wait state, and every write other than one answered with ERROR for its address or size takes one wait state before its response. A write to ``CTRL``, ``RUN``, ``LOAD`` or ``TCOUNTn`` while a command handshake is open (``STATUS.pending`` = 1) is held with wait states (``ahb_hreadyout`` low) until the handshake closes, and then completes. If the core enters reset during those wait states, the write is handled when the handshake closes: a ``CTRL`` command gets ERROR if ``STATUS.ready`` reads 0 by then and is otherwise dropped by the reset, and a configuration write completes.
 

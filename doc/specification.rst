@@ -380,7 +380,7 @@ Top
 
 A strip of top logic along the west edge holds the AHB slave, the crossing, the load station and the reset synchronizers. The curve partition is east of it. The tiles form a 2x2 array east of the curve, ``u_tile0`` and ``u_tile1`` in the upper row at R0 and ``u_tile2`` and ``u_tile3`` below at MX, so every tile's port edge faces a 10 um spine between the rows. The spine carries the broadcast bus (79 wires), the four return paths (4 x 35), the return stations and repeaters, and the reset and scan wires. The result path runs in a channel of about 4 um along the north edge to the east edge, with its stations. Channels between partitions are plain and at most 10 um. Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry only power.
 
-Each top unit is fenced where the plan puts it during global placement: the load station, the crossing and the AHB slave in the west strip, the core reset synchronizer at the north end of the strip beside its pin, the two result stations along the north channel with the second ending beside the result pins, and each return station in the half of the spine next to its tile. The fences are removed before legalization, so repair buffers and the rebuilt scan flops move only locally.
+Each top unit is fenced where the plan puts it during global placement: the load station, the crossing and the AHB slave in the west strip, the core reset synchronizer at the north end of the strip beside its pin, the two result stations along the north channel with the second ending beside the result pins, and each return station in the half of the spine next to its tile. The fences are removed before legalization, so repair buffers and the rebuilt scan flops move only locally. Each port buffer is then placed at its pin before the placement repair, so that no port net carries more than a few microns of wire and the top's timing model holds at flat timing. Global placement alone once left ``res_ready``'s buffer 130 um from its pin (runs/release.rst, Run 50).
 
 The curve partition cuts the west strip off from the spine. The partitions take M1 to M6 over their whole area and M7 runs north to south only, so a wire between the strip and the spine goes up the channel beside the curve, along the north channel and down the strip, some 300 um, while placement and repair measure it straight across the curve. Left to them (run 24), repair buffers for such nets stood on either side of the curve, detailed routing took the way round on M2 and M3, and 25 pins ended over the slew limit with up to 0.82 ns. Each net between the strip and the spine is therefore cut when the top's tree is built, and again after each repair at global routing and after the post-route repair, by three repeaters where rows are: at the top of the strip, in the north channel east of the channel beside the curve, and at the spine's west end (flow/crossings_top.tcl). The 120 um piece down the channel, which has no rows, and its two repeaters are kept from the resizer; the other pieces run along the strip, the north channel or the spine, where repair measures them as they are routed. The top's part of each scan chain takes its flops in the spine first, then those in the north channel and those in the strip, so that a chain reaches the strip once, and usually along the north channel.
 

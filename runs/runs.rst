@@ -496,3 +496,43 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (DRC and LVS clean at every level)
      - 3,893.3, 2,951.3, 1,193.7 (sign-off)
      - runs/release.rst (Run 48)
+   * - 49
+     - ``bse_top``
+     - trial of commit 5ece4b4's top on run 48's partitions (``make build/bse_top/6_final.odb THREADS=8`` in a clone with run 48's partition folders), then ``signoff run --only corners,parasitics,slack,clocks,electrical``
+     - +24.6 (sign-off; flow +27.8; groute +18.8)
+     - 0
+     - +5.8 (sign-off and flow)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 1,254.7 (flow)
+     - runs/release.rst (Run 49)
+   * - 50
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 5ece4b4, the second ERROR register), 6,475 s, MAKE SIGNOFF FAIL: liberty-vs-flat; every level passes sign-off with ``--record`` and ``--release``, and flat timing passes (+7.6 ps, hold +3.6 ps)
+     - +34.6 (tile), +7.6 (curve), +24.6 (top)
+     - 0
+     - +3.6, +2.6, +5.8
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,197 (sign-off)
+     - runs/release.rst (Run 50)
+   * - 51
+     - ``bse_top``
+     - trial of commit e0bbab7's top (port buffers at their pins) on run 48's partitions, then ``signoff run --only corners,parasitics,slack,clocks,electrical``, SIGNOFF FAIL: clocks (``spare_x10y4_flop/CLK`` 62.7 ps at TT)
+     - +31.5 (sign-off; flow +30.1; groute +16.2)
+     - 0
+     - +0.4 (sign-off; flow +4.9)
+     - 0
+     - 0 router violations; DRC and LVS not run
+     - 1,268.5 (flow)
+     - runs/release.rst (Run 51)
+   * - 52
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit e0bbab7), 5,982 s, MAKE SIGNOFF FAIL: signoff-bse_top release-bse_top; the top's sign-off fails its clocks check (62.7 ps at a spare flop's clock pin at TT), every other check and every project check pass, ``make liberty-vs-flat`` included
+     - +34.6 (tile), +7.6 (curve), +31.5 (top)
+     - 0
+     - +3.6, +2.6, +0.4
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,210.8 (sign-off)
+     - runs/release.rst (Run 52)
