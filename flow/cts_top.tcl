@@ -607,7 +607,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # far end of a leaf. In run 52 spare_x10y4_flop stood 79 um from its leaf
 # buffer and its clock pin reached 62.7 ps at TT, over the 60 ps limit. A
 # spare's data input is tied and its output unused, so its clock needs no
-# balance, and a repeater halfway splits each such wire in two.
+# balance, and a repeater halfway splits each such wire in two. The
+# repeater's name must not begin with spare_, which marks the spare cells.
 set spare_repeater_master [$db findMaster BUFx4_ASAP7_75t_$flop_vt]
 set spare_repeaters 0
 foreach inst [$block getInsts] {
@@ -630,7 +631,7 @@ foreach inst [$block getInsts] {
   if {abs($x - $driver_x) + abs($y - $driver_y) <= [ord::microns_to_dbu 40]} {
     continue
   }
-  set repeater_net [add_buffer [$inst getName]_clock $spare_repeater_master \
+  set repeater_net [add_buffer clock_repeater_[$inst getName] $spare_repeater_master \
     [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}] $net]
   $clock_pin disconnect
   $clock_pin connect $repeater_net
