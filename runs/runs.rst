@@ -536,3 +536,23 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (DRC and LVS clean at every level)
      - 3,893.3, 2,951.3, 1,210.8 (sign-off)
      - runs/release.rst (Run 52)
+   * - 53
+     - ``bse_top``
+     - trial of commit 999721e's top (repeaters before far spare flops) on run 48's partitions, from run 51's placement; stopped in the finish stage once run 54 had overtaken it
+     - +5.6 (flow, detailed route)
+     - 0
+     - -13.6 (flow, before the post-route repair)
+     - 0
+     - not run
+     - not measured
+     - runs/release.rst (Run 53)
+   * - 54
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 999721e); SIGNOFF PASS with ``--record`` at every level and ``--release`` at both partitions, flat timing and every project check pass but ``make check-spares`` (the clock repeaters' names); the top's ``--release`` run had not ended at this record
+     - +34.6 (tile), +7.6 (curve), +30.2 (top)
+     - 0
+     - +3.6, +2.6, +5.0
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,231.3 (sign-off)
+     - runs/release.rst (Run 54)

@@ -30,16 +30,16 @@ bse_tile,timed_endpoints,17000
 bse_tile,wire_length_um,145508
 bse_top,bench_burst_scenario_cycles,260
 bse_top,bench_scenario_cycles,1024
-bse_top,cell_area_um2,1210.75
+bse_top,cell_area_um2,1231.32
 bse_top,core_area_um2,69616.9
 bse_top,die_area_um2,70832.6
 bse_top,excepted_endpoints,486
 bse_top,exceptions,11
-bse_top,hold_slack_ns,0.000398
+bse_top,hold_slack_ns,0.005046
 bse_top,max_delays_ns,0.889
 bse_top,period_ns,0.889
-bse_top,power_mw,203.947
-bse_top,setup_slack_ns,0.031472
+bse_top,power_mw,203.986
+bse_top,setup_slack_ns,0.030175
 bse_top,synth_cells,6419
 bse_top,timed_endpoints,6816
-bse_top,wire_length_um,98806.3
+bse_top,wire_length_um,100144
