@@ -548,7 +548,7 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - runs/release.rst (Run 53)
    * - 54
      - all
-     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 999721e); SIGNOFF PASS with ``--record`` at every level and ``--release`` at both partitions, flat timing and every project check pass but ``make check-spares`` (the clock repeaters' names); the top's ``--release`` run had not ended at this record
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit 999721e); 5,571 s, MAKE SIGNOFF FAIL: check-spares (the clock repeaters' names); SIGNOFF PASS at every level with ``--record`` and ``--release``, and flat timing and every other project check pass
      - +34.6 (tile), +7.6 (curve), +30.2 (top)
      - 0
      - +3.6, +2.6, +5.0
