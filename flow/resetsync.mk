@@ -34,13 +34,15 @@ reset-bypass-selftest:
 	  echo "RESET BYPASS SELFTEST FAIL: exit $$status, test-mode failures alone were wanted"; exit 1; \
 	fi
 
-# Each copy loses one reset: the AHB slave's response state, then the curve
-# partition's ready flag. Each proof must fail on its own copy alone.
+# Each copy loses one reset: the AHB slave's response state, the clearing of
+# its second ERROR cycle, then the curve partition's ready flag. Each proof
+# must fail on its own copy alone.
 reset-loss-selftest:
 	$(call fault_tree,$(RESET_LOSS_DIR)/lost_state,tests/cases/reset_loss/bse_ahb_slave.sv)
+	$(call fault_tree,$(RESET_LOSS_DIR)/lost_second,tests/cases/reset_loss/lost_second/bse_ahb_slave.sv)
 	$(call fault_tree,$(RESET_LOSS_DIR)/lost_ready,tests/cases/reset_loss/bse_curve.sv)
 	@failed=0; \
-	for fault in lost_state:ahb lost_ready:curve; do \
+	for fault in lost_state:ahb lost_second:ahb lost_ready:curve; do \
 	  tree=$${fault%%:*}; task=$${fault##*:}; status=0; \
 	  RESET_LOSS_DIR=$(RESET_LOSS_DIR)/$$tree/work tests/reset_loss/run.sh $(RESET_LOSS_DIR)/$$tree \
 	    > $(RESET_LOSS_DIR)/$$tree.log 2>&1 || status=$$?; \

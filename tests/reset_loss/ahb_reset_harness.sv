@@ -32,6 +32,7 @@ module ahb_reset_harness (
   logic [7:0]  load_beats;
   logic [43:0] tcount;
   logic [2:0]  state;                      // exposed by the proof script
+  logic        error_second;               // exposed by the proof script
 
   bse_ahb_slave dut (
     .clk           (clk),
@@ -62,14 +63,18 @@ module ahb_reset_harness (
     .load_addr     (load_addr),
     .load_beats    (load_beats),
     .tcount        (tcount),
-    .state         (state)
+    .state         (state),
+    .error_second  (error_second)
   );
 
   // RESET SEEN
+  // reset_seen: rst_n was low at the last edge; reset_held: at the last two.
   logic reset_seen = 1'b0;
+  logic reset_held = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_seen <= !rst_n;
+    reset_held <= !rst_n && reset_seen;
   end
 
   // RESET VALUES
@@ -85,6 +90,22 @@ module ahb_reset_harness (
       assert (load_addr == 10'd0);
       assert (load_beats == 8'd0);
       assert (tcount == 44'd0);
+    end
+  end
+
+  // SECOND ERROR CYCLE
+  // The second ERROR cycle's register has no reset, so that a response whose
+  // first cycle ends on the edge at which the reset acts still gets its second
+  // cycle. Its input is low in reset, so a second edge with rst_n low must
+  // clear it, and the slave then shows OKAY with HREADYOUT low for as long as
+  // the reset lasts.
+  always_comb begin
+    if (reset_held) begin
+      assert (!error_second);
+      if (!rst_n) begin
+        assert (!ahb_hresp);
+        assert (!ahb_hreadyout);
+      end
     end
   end
 

@@ -128,8 +128,8 @@ module bse_ahb_slave (
   // Every write takes at least one wait state. The write checks depend on
   // hwdata, which arrives in the data phase, and an ERROR must show in the
   // first cycle of the response, so the checks are registered first.
-  // The reset of the response state is lost
   always_ff @(posedge clk) begin
+    // The reset of the response state is lost
     case (state)
       IDLE: begin
         if (data_fault) begin
@@ -160,15 +160,24 @@ module bse_ahb_slave (
     endcase
   end
 
-  assign ahb_hreadyout = rst_n
-                      && ((state == DONE)
-                       || (state == ERROR_SECOND)
-                       || ((state == IDLE) && !data_fault && !write_first));
+  logic error_first;   // first ERROR cycle on the bus
+  logic error_second;  // second ERROR cycle on the bus
 
-  assign ahb_hresp = rst_n
-                  && ((state == ERROR_FIRST)
-                   || (state == ERROR_SECOND)
-                   || ((state == IDLE) && data_fault));
+  assign error_first = rst_n && ((state == ERROR_FIRST) || ((state == IDLE) && data_fault));
+
+  // The second ERROR cycle has no reset, so that a response whose first cycle
+  // ends on the edge at which the reset acts still ends with its second. Its
+  // input is low in reset, so it clears on the next edge.
+  always_ff @(posedge clk) begin
+    error_second <= error_first;
+  end
+
+  assign ahb_hreadyout = error_second
+                      || (rst_n
+                       && ((state == DONE)
+                        || ((state == IDLE) && !data_fault && !write_first)));
+
+  assign ahb_hresp = error_first || error_second;
 
   // REGISTERS
   always_ff @(posedge clk) begin
