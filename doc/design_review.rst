@@ -110,7 +110,7 @@ The top's clock structure, the outlines from measured area and the top's scan or
      - Covered by
    * - E. The branches are balanced at the slow corner only. A padded branch does not shrink like a partition's own tree at the fast corner (0.60 of its slow latency), and a shift path from ``u_return_station1`` to ``u_return_station0`` saw 69 ps of skew at the fast corner with +1.1 ps of hold before repair.
      - medium
-     - Hold is repaired at both corners at every stage of the top, and flat timing measures every partition boundary at the fast corner in both modes. The four tiles are fed from one buffer at the foot of the spine channel with mirrored branches below it, so they stay balanced at every corner (run 33: mean register arrivals within 0.7 ps at SS and at FF; release 1.1, run 48: within 0.9 ps at SS and 0.3 ps at FF; run 54: within 1.8 ps at both, runs/flat_timing_final/clocks.csv). The other branches are balanced at the slow corner only (runs/top_clock.rst).
+     - Hold is repaired at both corners at every stage of the top, and flat timing measures every partition boundary at the fast corner in both modes. The four tiles are fed from one buffer at the foot of the spine channel with mirrored branches below it, so they stay balanced at every corner (run 33: mean register arrivals within 0.7 ps at SS and at FF; release 1.1, run 48: within 0.9 ps at SS and 0.3 ps at FF; release 1.2, run 55: within 1.8 ps at both, runs/flat_timing_final/clocks.csv). The other branches are balanced at the slow corner only (runs/top_clock.rst).
      - flat timing at the fast corner in both modes (runs/flat_timing_final)
    * - F. The buffers added in the last round of routed balancing are never measured, the report gives edges on placement estimates, and one step delay is shared by all branches.
      - medium

@@ -556,3 +556,13 @@ One row per run that decided something. Slack is at the slow corner (SS, 0.63 V,
      - 0 (DRC and LVS clean at every level)
      - 3,893.3, 2,951.3, 1,231.3 (sign-off)
      - runs/release.rst (Run 54)
+   * - 55
+     - all
+     - ``make signoff THREADS=8 FREEZE=1 RELEASE=1`` from a clean checkout (commit bc91f23, the repeaters named ``clock_repeater_*``); 7,605 s, MAKE SIGNOFF PASS; SIGNOFF PASS at every level with ``--record`` and ``--release``, and flat timing and every project check pass; release 1.2
+     - +34.6 (tile), +7.6 (curve), +30.2 (top)
+     - 0
+     - +3.6, +2.6, +5.0
+     - 0
+     - 0 (DRC and LVS clean at every level)
+     - 3,893.3, 2,951.3, 1,231.3 (sign-off)
+     - runs/release.rst (Release 1.2, Run 55)
