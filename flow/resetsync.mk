@@ -20,19 +20,34 @@ reset-loss-check:
 # SELF TESTS
 
 # The synchronizer copy ignores test_mode. The test-mode steps must then fail
-# and the functional steps still pass.
+# and the functional steps still pass. The slave copy lets the reset cut the
+# second ERROR cycle. The second ERROR cycle's check must then fail, and every
+# synchronizer check still pass.
 reset-bypass-selftest:
 	$(call fault_tree,$(RESET_BYPASS_DIR)/cut_bypass,tests/cases/reset_bypass/bse_reset_sync.sv)
-	@status=0; RESET_BYPASS_DIR=$(RESET_BYPASS_DIR)/cut_bypass/work tests/reset_bypass/run.sh $(RESET_BYPASS_DIR)/cut_bypass \
+	$(call fault_tree,$(RESET_BYPASS_DIR)/cut_second,tests/cases/reset_bypass/cut_second/bse_ahb_slave.sv)
+	@failed=0; \
+	status=0; RESET_BYPASS_DIR=$(RESET_BYPASS_DIR)/cut_bypass/work tests/reset_bypass/run.sh $(RESET_BYPASS_DIR)/cut_bypass \
 	  > $(RESET_BYPASS_DIR)/cut_bypass.log 2>&1 || status=$$?; \
 	cat $(RESET_BYPASS_DIR)/cut_bypass.log; \
 	if [ $$status -ne 0 ] && grep -q '^RESET BYPASS FAIL$$' $(RESET_BYPASS_DIR)/cut_bypass.log \
 	  && grep -q 'test-mode core assertion, clocks stopped: u_core_reset_sync is 1, its pin is 0' $(RESET_BYPASS_DIR)/cut_bypass.log \
 	  && ! grep -q 'functional' $(RESET_BYPASS_DIR)/cut_bypass.log; then \
-	  echo "RESET BYPASS SELFTEST PASS: the cut bypass failed, exit $$status"; \
+	  echo "RESET BYPASS SELFTEST: the cut bypass failed in test mode alone, exit $$status"; \
 	else \
-	  echo "RESET BYPASS SELFTEST FAIL: exit $$status, test-mode failures alone were wanted"; exit 1; \
-	fi
+	  echo "RESET BYPASS SELFTEST: the cut bypass gave exit $$status, test-mode failures alone were wanted"; failed=1; \
+	fi; \
+	status=0; RESET_BYPASS_DIR=$(RESET_BYPASS_DIR)/cut_second/work tests/reset_bypass/run.sh $(RESET_BYPASS_DIR)/cut_second \
+	  > $(RESET_BYPASS_DIR)/cut_second.log 2>&1 || status=$$?; \
+	cat $(RESET_BYPASS_DIR)/cut_second.log; \
+	if [ $$status -ne 0 ] && grep -q '^RESET BYPASS FAIL$$' $(RESET_BYPASS_DIR)/cut_second.log \
+	  && grep -q 'in a second ERROR cycle, clocks stopped: ahb_hresp 0 ahb_hreadyout 0, the second ERROR cycle (1 1) expected' $(RESET_BYPASS_DIR)/cut_second.log \
+	  && ! grep -q 'its pin is\|functional' $(RESET_BYPASS_DIR)/cut_second.log; then \
+	  echo "RESET BYPASS SELFTEST: the cut second cycle failed its own check alone, exit $$status"; \
+	else \
+	  echo "RESET BYPASS SELFTEST: the cut second cycle gave exit $$status, a failed second-cycle check alone was wanted"; failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then echo "RESET BYPASS SELFTEST PASS"; else echo "RESET BYPASS SELFTEST FAIL"; exit 1; fi
 
 # Each copy loses one reset: the AHB slave's response state, the clearing of
 # its second ERROR cycle, then the curve partition's ready flag. Each proof

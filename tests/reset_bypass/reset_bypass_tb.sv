@@ -68,6 +68,16 @@ module reset_bypass_tb;
 
   bse_top dut (.*);
 
+  // While hready_follows is set, ahb_hready follows the slave's
+  // ahb_hreadyout, as on a bus with this slave alone.
+  bit hready_follows = 1'b0;
+
+  always @(ahb_hreadyout or hready_follows) begin
+    if (hready_follows) begin
+      ahb_hready = ahb_hreadyout;
+    end
+  end
+
   // SYNCHRONIZER INSTANCES
   // Index 0 and 2 run on core_clk, index 1 on fab_clk. Index 0 takes
   // core_rst_n, the other two take fab_rst_n.
@@ -283,6 +293,62 @@ module reset_bypass_tb;
     fab_mid_cycle();
     fab_rst_n = 1'b1;
     expect_follow("test-mode fabric release, clocks running");
+
+    // Test mode, a second ERROR cycle with the clocks stopped
+    // A write to ID is answered with ERROR. The clocks stop just after the
+    // edge that ends its first cycle, and fab_rst_n falls. The second cycle
+    // (ahb_hresp and ahb_hreadyout both 1) must stay on the bus, so that the
+    // transfer ends on the next edge, and the slave must then show its reset.
+    repeat (STAGES + 1) @(posedge fab_clk);
+    @(negedge fab_clk);
+    ahb_hsel = 1'b1;
+    ahb_haddr = 12'h000;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hready_follows = 1'b1;
+    @(posedge fab_clk);
+    #(SETTLE_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_0001;
+    checks++;
+    if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("test-mode write to ID: ahb_hresp %b ahb_hreadyout %b, the first ERROR cycle (1 0) expected", ahb_hresp, ahb_hreadyout));
+    end
+    @(posedge fab_clk);
+    #(SETTLE_NS);
+    core_clock_on = 1'b0;
+    fab_clock_on = 1'b0;
+    checks++;
+    if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("test-mode write to ID: ahb_hresp %b ahb_hreadyout %b, the second ERROR cycle (1 1) expected", ahb_hresp, ahb_hreadyout));
+    end
+    #(FAB_PERIOD_NS);
+    fab_rst_n = 1'b0;
+    expect_follow("test-mode fabric assertion in a second ERROR cycle, clocks stopped");
+    checks++;
+    if (ahb_hresp !== 1'b1 || ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("test-mode fabric assertion in a second ERROR cycle, clocks stopped: ahb_hresp %b ahb_hreadyout %b, the second ERROR cycle (1 1) expected", ahb_hresp, ahb_hreadyout));
+    end
+    core_clock_on = 1'b1;
+    fab_clock_on = 1'b1;
+    @(posedge fab_clk);
+    #(SETTLE_NS);
+    checks++;
+    if (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("test-mode reset after the edge that ends the ERROR: ahb_hresp %b ahb_hreadyout %b, 0 0 expected", ahb_hresp, ahb_hreadyout));
+    end
+    hready_follows = 1'b0;
+    ahb_hready = 1'b1;
+    fab_mid_cycle();
+    fab_rst_n = 1'b1;
+    expect_follow("test-mode fabric release after the ERROR, clocks running");
+    checks++;
+    if (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b1) begin
+      fail($sformatf("test-mode release after the ERROR: ahb_hresp %b ahb_hreadyout %b, an idle OKAY (0 1) expected", ahb_hresp, ahb_hreadyout));
+    end
 
     // VERDICT
     if (errors == 0 && checks > 0) begin
